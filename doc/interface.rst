@@ -1,0 +1,795 @@
+skink-PDU Interface
+===================
+
+The unit talks to the core through four links on ``clk`` (issue, load return, store data and completion) and
+to the service processor through a register port on ``service_clk``. Every input is captured in a register before
+any logic uses it, and every output leaves a register. Transfers on the issue link need ``issue_valid`` and
+``issue_ready`` both high at a rising edge of ``clk``. The other three links have a valid signal only, and a
+transfer takes place at every edge at which it is sampled high.
+
+Edges are counted in rising edges of ``clk``. Edge *t* of an operation is the edge at which it is accepted on the
+issue link, and a signal is said to be high at an edge when it is sampled high there. The pipeline, the visibility
+rule and the operation results are defined in *skink-PDU Specification*. This document gives what is seen at the
+ports.
+
+Ports
+-----
+
+The budget is the external delay that the constraints apply to the port, relative to the rising edge of its
+clock. Every input is driven by a BUFx2 and every output drives 10 fF.
+
+Issue link
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 6 9 52
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``issue_valid``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - an operation is offered
+   * - ``issue_ready``
+     - 1
+     - out
+     - west
+     - ``clk``
+     - 480 ps
+     - the unit takes the offered operation at this edge (from a flop)
+   * - ``issue_opcode``
+     - 4
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - operation code
+   * - ``issue_src_a``
+     - 7
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - register of operand a, and the register that STORE sends
+   * - ``issue_src_b``
+     - 7
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - register of operand b
+   * - ``issue_src_c``
+     - 7
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - register of operand c (DIV and REM only)
+   * - ``issue_use_c``
+     - 1
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - DIV and REM take operand c as the high digits of the dividend
+   * - ``issue_dest``
+     - 7
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - register that the result is written to
+   * - ``issue_tag``
+     - 6
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - returned with the completion or the store data
+   * - ``issue_shift``
+     - 6
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - SRP digit count, two's complement (-32 to 31), positive to the left
+   * - ``issue_round``
+     - 4
+     - in
+     - west
+     - ``clk``
+     - 480 ps
+     - SRP rounding digit, used as given (0 to 15)
+
+Load return
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 6 9 52
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``load_valid``
+     - 1
+     - in
+     - north
+     - ``clk``
+     - 535 ps
+     - a load return is offered and is taken unless the core side of the unit is in reset
+   * - ``load_dest``
+     - 7
+     - in
+     - north
+     - ``clk``
+     - 535 ps
+     - register that the load writes
+   * - ``load_data``
+     - 128
+     - in
+     - north
+     - ``clk``
+     - 535 ps
+     - any value, written without a check
+
+Store data
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 6 9 52
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``store_valid``
+     - 1
+     - out
+     - north
+     - ``clk``
+     - 535 ps
+     - high for one cycle for each STORE, sampled at edge *t* + 4
+   * - ``store_tag``
+     - 6
+     - out
+     - north
+     - ``clk``
+     - 535 ps
+     - ``issue_tag`` of the STORE
+   * - ``store_data``
+     - 128
+     - out
+     - north
+     - ``clk``
+     - 535 ps
+     - register a as read for the STORE, unchanged
+
+Completion
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 6 9 52
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``complete_valid``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - high for one cycle for each operation other than STORE
+   * - ``complete_tag``
+     - 6
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - ``issue_tag`` of the operation
+   * - ``complete_write``
+     - 1
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - the result was written to ``complete_dest``
+   * - ``complete_dest``
+     - 7
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - ``issue_dest`` of the operation, also when nothing is written
+   * - ``complete_cc``
+     - 2
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - condition code
+   * - ``complete_status``
+     - 3
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - completion status
+   * - ``complete_data``
+     - 128
+     - out
+     - east
+     - ``clk``
+     - 430 ps
+     - the value written, undefined when ``complete_write`` is low
+
+Register port
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 10 7 50
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``csr_req``
+     - 1
+     - in
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - request, held until ``csr_ack`` rises
+   * - ``csr_write``
+     - 1
+     - in
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - the access is a write
+   * - ``csr_addr``
+     - 4
+     - in
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - register address
+   * - ``csr_wdata``
+     - 32
+     - in
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - write data
+   * - ``csr_ack``
+     - 1
+     - out
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - acknowledge
+   * - ``csr_rdata``
+     - 32
+     - out
+     - south
+     - ``service_clk``
+     - 2.0 ns
+     - read data, valid while ``csr_ack`` is high after a read
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 5 6 10 7 50
+
+   * - Port
+     - Width
+     - Dir
+     - Edge
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - 1
+     - in
+     - west
+     -
+     -
+     - core clock, 1.0667 ns
+   * - ``rst_n``
+     - 1
+     - in
+     - west
+     - none
+     - none
+     - core reset, active low, asynchronous
+   * - ``service_clk``
+     - 1
+     - in
+     - south
+     -
+     -
+     - register port clock, 5.0 ns, asynchronous to ``clk``
+   * - ``service_rst_n``
+     - 1
+     - in
+     - south
+     - none
+     - none
+     - register port reset, active low, asynchronous
+   * - ``scan_enable``
+     - 1
+     - in
+     - south
+     - both
+     - 5.0 ns
+     - shift when high, held low in functional mode
+   * - ``scan_in``
+     - 8
+     - in
+     - south
+     - both
+     - 5.0 ns
+     - chain inputs, chain 7 on ``service_clk`` and the others on ``clk``
+   * - ``scan_out``
+     - 8
+     - out
+     - south
+     - both
+     - 5.0 ns
+     - chain outputs, low in functional mode
+
+The scan ports are timed in shift mode only, in which both clock ports carry the 10 ns tester clock. ``rst_n`` and
+``service_rst_n`` each enter a two-flop synchronizer and have no budget.
+
+Transfers
+---------
+
+An ADD, SUB, SRP or CMP accepted at edge *t* completes at edge *t* + 7, meaning that ``complete_valid`` is
+sampled high with its tag at that edge. So does every operation that completes early (a data exception, a reserved
+opcode, a DIV or REM with a zero divisor). These operations therefore complete in the order in which they were
+accepted, one per edge. A STORE accepted at *t* gives ``store_valid`` at *t* + 4 and never completes.
+
+A MUL, MULH, DIV or REM that runs completes at the write-back edge that the sequencer gives it. The earliest
+completion is at *t* + 24 for MUL and MULH (with ``MUL_DIGITS`` = 2) and at *t* + 70 for DIV and REM, when the unit
+and the write-back slot are free. A long operation's completion falls at an edge at which no single-cycle operation
+completes, because its write-back uses an issue slot in which nothing was accepted. Each accepted operation other
+than STORE completes exactly once.
+
+A store and a completion can be sampled at one edge. The two links are independent.
+
+Registers
+---------
+
+The register port reaches two 32-bit registers in the ``clk`` domain. Every other address reads zero and ignores
+writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Address
+     - Register
+     - Use
+   * - 0x0
+     - CONTROL
+     - issue control
+   * - 0x1
+     - STATUS
+     - sticky error and idle indication
+
+CONTROL
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 8 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``hold_issue``
+     - read, write
+     - 0
+     - ``issue_ready`` is low while set. Accepted operations, loads and write-backs go on.
+   * - 1
+     - reserved
+     - read
+     - 0
+     - reads 0 and ignores writes (the divide-to-millicode bit of the next revision)
+   * - 31:2
+     -
+     - read
+     - 0
+     - read 0, writes ignored
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 10 8 54
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``write_conflict``
+     - read, write 1 to clear
+     - 0
+     - set when a result and a load return wrote one register at one edge, and kept until cleared
+   * - 1
+     - ``idle``
+     - read
+     - 1
+     - no accepted operation in the pipeline, in the store register or in the queue, and no long unit running
+       or holding a result. Loads are not counted.
+   * - 31:2
+     -
+     - read
+     - 0
+     - read 0, writes ignored
+
+A write of 0 to ``write_conflict`` has no effect. If a conflict is recorded at the edge at which a write of 1
+clears the bit, the bit stays set. A core reset clears CONTROL and ``write_conflict``, and a service reset leaves
+both registers as they are.
+
+Completion codes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - ``complete_status``
+     - Name
+     - Meaning
+   * - 0
+     - none
+     - normal completion
+   * - 1
+     - data exception
+     - invalid digit or sign in an operand that the operation reads, nothing written
+   * - 2
+     - divide exception
+     - zero divisor, or a quotient longer than 31 digits, nothing written
+   * - 3
+     - overflow
+     - result written truncated to 31 digits
+   * - 4
+     - operation exception
+     - reserved opcode, nothing written
+   * - 5
+     - millicode assist
+     - reserved for the divide-to-millicode change, never given by this revision
+   * - 6, 7
+     - unused
+     - never given
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - ``complete_cc``
+     - Arithmetic and SRP
+     - CMP
+   * - 0
+     - written digits all zero
+     - a equal to b
+   * - 1
+     - result negative
+     - a lower than b
+   * - 2
+     - result positive
+     - a higher than b
+   * - 3
+     - overflow
+     - not given
+
+An operation that completes with status 1, 2 or 4 gives condition code 0 and ``complete_write`` low.
+
+Register port handshake
+-----------------------
+
+The port is a four-phase handshake on ``service_clk``. The master drives ``csr_write``, ``csr_addr`` and
+``csr_wdata`` and then raises ``csr_req``, and it holds all four until it sees ``csr_ack`` high. For a read it takes
+``csr_rdata`` while ``csr_ack`` is high. It then drops ``csr_req`` and waits for ``csr_ack`` to fall before it raises
+the next request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 70
+
+   * - Phase
+     - ``csr_req``
+     - ``csr_ack``
+     - Meaning
+   * - 1
+     - high
+     - low
+     - request raised, access not yet done
+   * - 2
+     - high
+     - high
+     - access done, read data valid
+   * - 3
+     - low
+     - high
+     - request withdrawn, acknowledge not yet dropped
+   * - 4
+     - low
+     - low
+     - idle
+
+The service side registers the inputs on ``service_clk``. The request crosses into ``clk`` through a two-stage
+synchronizer, and the address and data are used only while the synchronized request is high. The access is done
+at the first ``clk`` edge at which the synchronized request is high, the acknowledge is low and the core side is
+not in reset. A write updates the register at that edge, and a read loads a holding register. The acknowledge
+rises at the same edge and crosses back through a two-stage synchronizer. ``csr_ack`` and ``csr_rdata`` are loaded
+together at the next ``service_clk`` edge. Outside a reset, ``csr_ack`` rises three or four ``service_clk`` edges
+after the edge that first registers ``csr_req`` high, and falls three or four edges after the edge that first
+registers it low. A whole access takes about ten ``service_clk`` cycles.
+
+A write of CONTROL takes effect on ``issue_ready`` two edges of ``clk`` after the access, which is always before
+``csr_ack`` rises.
+
+Resets at the ports
+-------------------
+
+Each reset may be applied alone, in any phase of traffic on either side, and the two may overlap in any order.
+``rst_n`` must stay low for at least four ``clk`` cycles and ``service_rst_n`` for at least four ``service_clk``
+cycles. Both clocks run during a reset.
+
+Core reset
+~~~~~~~~~~
+
+Let *r* be the first ``clk`` edge at which the synchronizer captures ``rst_n`` low (the first or second edge after
+it falls) and *s* the first edge at which it captures ``rst_n`` high again. The core side is in reset from edge
+*r* + 2 to edge *s* + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Behaviour
+   * - ``issue_ready``
+     - low from edge *r* + 3 to edge *s* + 2, and high again at *s* + 3. Operations accepted at edges up to
+       *r* + 2 are either completed normally or dropped.
+   * - ``load_valid``
+     - ignored from edge *r* + 3 to edge *s* + 2, and taken again from edge *s* + 3
+   * - ``complete_valid``, ``store_valid``
+     - may be high, with correct contents, for operations accepted before the reset up to edge *r* + 2.
+       Low from edge *r* + 3 until operations accepted after the reset complete.
+   * - register port
+     - accesses are held off while the core side is in reset (see below)
+
+After a core reset every register reads undefined until a load or an operation writes it, the queue and the long
+units are empty, CONTROL reads 0 and STATUS reads 0x2. The first operation and the first load may both be offered
+at the first edge at which ``issue_ready`` is high (*s* + 3, the fourth or fifth edge after ``rst_n`` rises), and
+both are taken. A test must wait for ``issue_ready`` and must not count edges.
+
+Service reset
+~~~~~~~~~~~~~
+
+A service reset returns the service side and the ``clk``-side handshake flops to idle. It never touches the issue,
+load, store or completion links, and CONTROL and STATUS keep their values. ``csr_req`` is ignored while the
+service side is in reset, and ``csr_ack`` is low from the fifth ``service_clk`` edge after ``service_rst_n`` falls
+at the latest. The service side stays in reset for at least three ``service_clk`` cycles after ``service_rst_n``
+rises, so that the ``clk`` side is idle before a new request can reach it. ``csr_rdata`` is undefined until the
+next read is acknowledged.
+
+Requests that meet
+------------------
+
+Every outcome below follows from the visibility rule and the pipeline of *skink-PDU Specification*. The core
+avoids the cases marked as outside its guarantees, but the unit still behaves as stated, so a test may check them.
+
+Loads and operands
+~~~~~~~~~~~~~~~~~~
+
+A load accepted at edge *t* - *d* and an operation accepted at edge *t* that reads the loaded register:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Distance *d*
+     - Operand read
+     - Path
+   * - 2 or more
+     - the loaded value
+     - register file
+   * - 1
+     - the loaded value
+     - register file, written at edge *t*, one edge before the read
+   * - 0
+     - the loaded value
+     - load write stage bypass
+   * - -1 or less
+     - the previous value (outside the core's guarantees)
+     -
+
+A second load accepted at *t* + 1 to another register does not disturb the first load's bypass at *d* = 0.
+
+Operation results and operands
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single-cycle operation accepted at *t* - *d* and an operation accepted at *t* that reads its destination:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 40 45
+
+   * - Distance *d*
+     - Operand read
+     - Path
+   * - 6 or more
+     - the result
+     - register file
+   * - 5
+     - the result
+     - completion register bypass
+   * - 4
+     - the result
+     - result register bypass
+   * - 1 to 3
+     - the previous value (outside the core's guarantees)
+     -
+
+A long result written back in slot *b* (completion sampled at *b* + 7) behaves like a single-cycle result of an
+operation accepted at *b*, so it reaches operations accepted from *b* + 4 onward. The core relies on it only from
+the edge at which it samples the completion.
+
+STORE after a load
+~~~~~~~~~~~~~~~~~~
+
+A load accepted at *t* - *d* and a STORE accepted at *t* of the loaded register. The store read captures its
+address at *t* + 2 and has no bypass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Distance *d*
+     - ``store_data``
+   * - 0 or more
+     - the loaded value
+   * - -1
+     - the previous value, because the load is written at *t* + 2, the edge of the store read (outside the core's
+       guarantees)
+   * - -2 or less
+     - the previous value
+
+STORE after an operation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A single-cycle operation accepted at *t* - *d* and a STORE accepted at *t* of its destination:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Distance *d*
+     - ``store_data``
+   * - 5 or more
+     - the result, written at *t* + 1 or earlier
+   * - 4
+     - the previous value, because the result is written at *t* + 2, the edge of the store read (outside the
+       core's guarantees)
+   * - 3 or less
+     - the previous value
+
+A long result is sent by a STORE accepted at *t* when its write-back edge *b* + 6 is at *t* + 1 or earlier, which
+holds whenever its completion was sampled by edge *t*.
+
+Result and load on one register at one edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When a result (single-cycle or long) and a load return are written to one register at one edge, the load is kept.
+Later reads and stores return the loaded value, ``STATUS.write_conflict`` is set, and the operation still
+completes with ``complete_write`` high and its own result on ``complete_data``. A result written one edge after a
+load to the same register replaces it, and a load written one edge after a result replaces the result. The core
+never has two writes of one register outstanding, so the conflict is outside its guarantees.
+
+Long results at write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write-back port takes one result per edge. A multiply and a divide whose results are ready at one edge are
+written back at successive free slots, and the order between them is free. A test must accept either order, must
+see each tag exactly once, and must still see every ADD and SUB complete exactly 7 edges after acceptance.
+
+Full queue
+~~~~~~~~~~
+
+The queue holds two accepted long operations that wait for their unit. ``issue_ready`` is high at an edge only if
+the queue has room for a long operation at that edge and at the edge before it, because it is decided before the
+operation accepted at the previous edge is decoded. With no operation waiting it stays high, with one waiting it is
+high at most at every other edge, and with two waiting it is low. No accepted operation is lost or reordered
+within its unit. A long operation waits in the queue until its unit is free, and single-cycle operations accepted
+after it complete before it.
+
+Blanked slots
+~~~~~~~~~~~~~
+
+``issue_ready`` is also low for one edge in each slot that the sequencer blanks, once for each queued operation's
+start and once for each long result's write-back (one slot can serve both). ``hold_issue`` and a full queue keep it
+low as well. Loads are taken at every one of these edges.
+
+Register port across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone holds off accesses but never drops or repeats a handshake:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Phase at reset
+     - Outcome
+   * - 1
+     - The access is acknowledged once. If the ``clk`` side had done it before the reset took effect, a write is
+       cleared by the reset and a read returns the value before the reset. Otherwise the access waits for the end
+       of the reset, a write is kept and a read returns the value after the reset. A test must accept either
+       outcome and can read the register back to learn which one occurred.
+   * - 2, 3
+     - The handshake finishes normally. A write done in it is cleared by the reset.
+   * - 4
+     - No effect. A request raised during the reset waits for its end.
+
+A service reset alone ends the handshake on both sides:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Phase at reset
+     - Outcome
+   * - 1
+     - No acknowledge is given for the request. A write is done in whole or not at all, depending on whether the
+       ``clk`` side had seen the request.
+   * - 2, 3
+     - ``csr_ack`` drops. A write done in the handshake is kept.
+   * - 4
+     - No effect.
+
+In every phase, a request that is still high when the service side leaves reset is done after the reset and
+acknowledged once. If it had already been done, a write stores the same value again, except that a second
+clearing of ``write_conflict`` also clears a conflict recorded in between.
+
+A request raised in the first ``service_clk`` cycle after either reset ends is held until both sides are out of
+reset, is done once and is acknowledged once. After a core reset a write done this way is kept. With both resets
+applied together, the handshake returns to idle and CONTROL and STATUS are cleared.

@@ -1,0 +1,740 @@
+skink-PDU Specification
+=======================
+
+The packed-decimal unit (PDU) is an execution unit of a mainframe core. It adds, subtracts, multiplies, divides
+with remainder, shifts and rounds, and compares signed decimal numbers of 31 digits, and it sets a condition code
+and reports invalid digits. It keeps its own copy of the core's 128 vector registers in 16 two-port SRAM macros.
+The unit is one flat block, ``pdu``, in ASAP7 at 937.5 MHz, of about 48,000 standard cells. There is one unit per
+core.
+
+Decoded operations arrive from vector issue on a valid/ready link, load data returns on a second link, store data
+leaves on a third and results leave on the completion link. A register port on a slower, asynchronous service
+clock reaches the unit's control and status registers. The ports, registers and codes are listed in *skink-PDU
+Interface*.
+
+Data format
+-----------
+
+A register holds 31 BCD digits and a sign. Digit 30 (the most significant) is in bits 127:124 and digit 0 in bits
+7:4. The sign is in bits 3:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Sign nibble
+     - Meaning
+   * - A, C, E, F
+     - plus
+   * - B, D
+     - minus
+   * - 0 to 9
+     - invalid
+
+Results always carry C (plus) or D (minus). An operand is invalid when any digit nibble is above 9 or its sign
+nibble is below A. Values are sign and magnitude, so +0 and -0 are equal.
+
+Operations
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 10 38 38
+
+   * - Code
+     - Name
+     - Reads
+     - Result written
+     - Condition code and status
+   * - 0
+     - ADD
+     - a, b
+     - low 31 digits of a + b
+     - cc by result. Overflow gives cc 3 and status 3.
+   * - 1
+     - SUB
+     - a, b
+     - low 31 digits of a - b
+     - as ADD
+   * - 2
+     - MUL
+     - a, b
+     - low 31 digits of the 62-digit product a x b
+     - as ADD. Overflow when the high 31 digits are not zero.
+   * - 3
+     - MULH
+     - a, b
+     - high 31 digits of a x b
+     - cc by the written value, status 0
+   * - 4
+     - DIV
+     - a, b, and c when ``issue_use_c`` is set
+     - quotient of the 62-digit dividend c:a by b
+     - cc by result. Divide exception gives status 2.
+   * - 5
+     - REM
+     - as DIV
+     - remainder of c:a by b
+     - as DIV
+   * - 6
+     - SRP
+     - a
+     - a shifted by ``issue_shift`` and rounded with ``issue_round``
+     - cc by result. Overflow (a nonzero digit lost on the left) gives cc 3 and status 3.
+   * - 7
+     - CMP
+     - a, b
+     - nothing
+     - cc 0 equal, 1 a low, 2 a high. Status 0.
+   * - 8
+     - STORE
+     - a
+     - nothing. Register a is sent unchanged on ``store_data``.
+     - no completion
+   * - 9 to 15
+     - reserved
+     - nothing
+     - nothing
+     - cc 0, status 4
+
+"cc by result" means condition code 3 on overflow, else 0 when the written digits are all zero, else 1 for a
+minus and 2 for a plus result. An overflowing result is written truncated to its low 31 digits. The fields
+``issue_shift`` and ``issue_round`` are used by SRP alone, and ``issue_src_c`` and ``issue_use_c`` by DIV and REM
+alone.
+
+Signs
+~~~~~
+
+A result whose written digits are all zero and that did not overflow takes the sign of a (C when a is plus, D when
+a is minus). Every other result takes the sign of the exact, untruncated result:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Operation
+     - Sign of a nonzero or overflowing result
+   * - ADD, SUB
+     - sign of the signed sum
+   * - MUL, MULH, DIV
+     - sign of a exclusive-or sign of b
+   * - REM, SRP
+     - sign of a
+
+An overflow that truncates to zero digits therefore keeps the exact sign with condition code 3. For example
+-5 x 10\ :sup:`30` plus -5 x 10\ :sup:`30` writes zero digits with sign D. For ADD and SUB, a zero result without
+overflow occurs exactly when the magnitudes are equal on an effective subtraction or both operands are zero on an
+effective addition. The adder computes this zero flag from the operands and registers it at E2.
+
+Shift and round
+~~~~~~~~~~~~~~~
+
+The shift count *n* is ``issue_shift`` read as a 6-bit two's complement number (-32 to 31).
+
+* For *n* > 0, the magnitude moves *n* digits to the left with zeros shifted in. Overflow occurs when a nonzero
+  digit is lost. No rounding takes place.
+* For *n* = 0, a is written unchanged with its sign normalized to C or D.
+* For *n* < 0, the magnitude moves -*n* digits to the right. Let *d* be the last digit shifted out, digit
+  (-*n* - 1) of a, where digits above 30 are zero. When *d* + ``issue_round`` is 10 or more, the shifted magnitude
+  is incremented by one. ``issue_round`` is used as given, so a value of 10 to 15 always rounds up.
+
+Divide
+~~~~~~
+
+The dividend has 62 digits. Its high 31 digits are those of c, or zero when ``issue_use_c`` is clear, and its low
+31 digits are those of a. Its sign is the sign of a, and the sign of c is checked for validity and otherwise
+ignored. The quotient is truncated toward zero. A divide exception occurs when the digits of b are all zero, or
+when the quotient needs more than 31 digits, which is exactly when the magnitude of c is not less than that of b.
+
+Exceptions
+~~~~~~~~~~
+
+A data exception (status 1) occurs when an operand that the operation reads is invalid. Operand a is checked for
+every operation except STORE and the reserved opcodes, operand b for ADD, SUB, MUL, MULH, DIV, REM and CMP, and
+operand c for DIV and REM when ``issue_use_c`` is set. A data exception takes priority over a divide exception.
+Any exception writes nothing and gives condition code 0. STORE checks nothing and never raises an exception.
+
+Pipeline
+--------
+
+Edges are rising edges of ``clk``, counted from edge 0, at which ``issue_valid`` and ``issue_ready`` are both
+sampled high. The issue register captures every ``issue_*`` field at every edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - Edge
+     - Stage
+     - Captured
+   * - 0
+     - I
+     - issue register
+   * - 1
+     - R1
+     - macro read addresses (from the I-stage register numbers), live-value entries for A, B and C
+   * - 2
+     - R2
+     - operand registers A, B and C after live-value select, bypass and digit check, with the invalid and
+       zero-divisor flags
+   * - 3
+     - E1
+     - adder or shifter first stage. A long operation starts its unit in this cycle.
+   * - 4
+     - E2
+     - adder or shifter second stage, adder zero flag
+   * - 5
+     - E3
+     - result register, through the result mux
+   * - 6
+     - W
+     - register-file write of the R bank from the result register, completion register
+   * - 7
+     -
+     - the core samples ``complete_valid``
+
+The adder and the shifter are three-stage datapaths without stalls. They take their inputs straight from the
+operand registers, hold internal registers at edges 3 and 4, and their outputs are captured in the result register
+at edge 5.
+
+Add count
+~~~~~~~~~
+
+An ADD or SUB must reach the completion port within seven cycles of issue, because the core's scheduler wakes
+dependents on that count. The stages account for it as follows. The issue register takes one cycle because every
+input is registered first. Reading takes two, because the macro's 218 ps read access would leave too little of a
+cycle for the live-value select, the bypass and the digit check behind it. The address is therefore registered at R1
+and the data selected in R2. A 31-digit excess-3 adder with complement and recomplement needs three stages at this
+clock (operand preparation, prefix carries and zero flag, then sum correction with recomplement and sign select). W
+writes the macros and loads the completion register, since every output leaves a register, and the last cycle
+carries the completion to the core, which samples it at edge 7. That makes exactly seven edges with none to spare,
+so no stage may be added to this path.
+
+Store path
+~~~~~~~~~~
+
+A STORE accepted at edge *t* goes through I and R1 like any other operation. The S macros capture its address at
+*t* + 2, from the R1-stage register number, and its live-value entry is read at the same edge. The store register
+(``store_valid``, ``store_tag``, ``store_data``) is loaded at *t* + 3, so the core samples ``store_valid`` at
+*t* + 4. The store path has no bypass.
+
+Register file
+-------------
+
+Each of the four read ports (A, B, C and store S) has its own copy of the registers, and each copy is written by one
+of the two write ports (result R and load L). Each copy is split into a high doubleword H (bits 127:64) and a low
+doubleword L (bits 63:0). That gives 4 x 2 x 2 = 16 two-port macros of 128 words by 64 bits, one
+``fakeregfile_128x64`` each, named ``u_rf/<port>_<bank>_<half>`` (for example ``a_r_h``). The result writes eight
+macros and the load return writes the other eight. The write mask is tied to all ones. A read and a write of one
+address at one edge return the old data. Neither the macros nor the live-value table is reset, so a register that
+has not been written since the last core reset reads an undefined value.
+
+A load accepted at edge *t* is held in the load register at *t*. At *t* + 1 the L macros write it from the load
+register and the load write stage copies it.
+
+Live-value table
+~~~~~~~~~~~~~~~~
+
+The live-value table is 128 flops, one per register, that record whether R or L wrote the register last. It is
+written at the macros' write edge (R at W, L at *t* + 1 of the load). Each read port reads its own entry with its
+own address, A, B and C at R1 and S at *t* + 2. When a result and a load return write one register at one edge, L is
+recorded and ``STATUS.write_conflict`` is set.
+
+Visibility
+~~~~~~~~~~
+
+An operation issued at edge *t* reads every load accepted at an edge up to and including *t*, the result of every
+single-cycle operation issued at an edge up to and including *t* - 4, and every long result whose completion was
+sampled by edge *t*.
+
+A STORE issued at edge *t* sends every load accepted at an edge up to and including *t* and every result written at
+an edge up to and including *t* + 1, that is the results of single-cycle operations issued up to *t* - 5 and the long
+results whose completion was sampled by edge *t*. A STORE therefore sees one single-cycle result fewer than an
+operand read at the same edge. The result of an operation issued at *t* - 4 is written at *t* + 2, the edge at which
+the store read captures its address, and the macro returns the old data.
+
+The core relies on this rule as follows. It never issues an operation that reads a register before the register's
+value is visible by the rule. It never writes a register, by load or by operation, that an accepted operation will
+read until that operation has completed, and it never rewrites the register of a STORE issued at *t* before edge
+*t* + 3. It never has two writes of one register outstanding.
+
+Bypass
+~~~~~~
+
+Each of the operand ports A, B and C has a bypass mux in front of its operand register. The mux is set at R2 from
+register numbers compared during R1 and picks, highest priority first:
+
+#. the result register (E3), for a result that the macros write at *t* + 2,
+#. the load write stage, for a load written at *t* + 1,
+#. the completion register (W), for a result written at *t* + 1,
+#. the macro data of the bank that the live-value entry names.
+
+Only entries that write count, so a CMP, an exception or an empty slot never matches. The 128-bit result thus fans
+out to eight R macros and to three bypass muxes.
+
+Long operations
+---------------
+
+MUL and MULH use the multiplier and DIV and REM the divider. Both units run beside the single-cycle stream, and a
+single-cycle operation waits for a long one only through the blanked slots and the full queue described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Unit
+     - Latency (edges)
+     - Make-up
+   * - multiplier, ``MUL_DIGITS`` = 2
+     - 18
+     - multiples of a (1), 16 accumulate cycles of two digits (31 / 2 rounded up), final carry-propagate add (1)
+   * - multiplier, ``MUL_DIGITS`` = 1
+     - 33
+     - as above with 31 accumulate cycles
+   * - divider
+     - 64
+     - divisor multiples (1), 31 quotient digits of two cycles each, final correction (1)
+
+The latency counts from the edge *e* that samples the unit's start to the edge that loads its result into the
+unit's holding registers. The start is a one-cycle pulse in the E1 cycle of the operation's slot, so *e* is three
+edges after the slot. A unit can take a new start at any edge from *e* + latency, while it still holds the
+previous result. The sizing parameter ``MUL_DIGITS`` is set once, at the first synthesis, to come nearest to 48,000
+cells. At ``MUL_DIGITS`` = 1 two multiplies back to back would complete 33 edges apart, one more than the workload
+bound below allows, so that setting also needs the final add to overlap the next multiply's first cycle.
+
+Queue and blanked slots
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``issue_ready`` comes from a flop, so the value seen at edge *k* was decided before the operation accepted at
+*k* - 1 was decoded. A long operation accepted while its unit will be free at its E1, and while no earlier
+operation waits for that unit, starts in its own slot. Otherwise it enters a two-entry queue (decoded fields and
+register numbers). ``issue_ready`` is high at edge *k* only
+if the queue, counting every long operation accepted up to edge *k* - 2, has an entry free for each operation that
+can be accepted at edges *k* - 1 and *k*. It is therefore high at every edge with the queue empty, at most at every
+other edge while one entry waits, and low while both wait.
+
+A queued operation starts in an issue slot that the sequencer blanks by holding ``issue_ready`` low at that edge,
+decided one edge ahead, so that its start is sampled at or after the unit's free edge. It then reads its operands
+through R1 and R2 like any other operation.
+
+Write-back slots
+~~~~~~~~~~~~~~~~
+
+The write-back port and the completion port carry one result per edge. A long result is taken into the result
+register at edge *b* + 5 of a blanked slot *b*, in which nothing was issued, written at *b* + 6 and its completion
+sampled at *b* + 7. The sequencer reserves *b* when the unit starts, as the earliest free slot with
+*b* + 5 >= *e* + latency + 1, and keeps it free by holding ``issue_ready`` low at *b*. Two long results never share
+a slot, so a multiply and a divide that finish together take successive free slots. One blanked slot can serve
+both a queued start and a write-back, because a long operation leaves its slot empty after E1. A unit releases its
+holding registers at the edge at which the result register takes the result.
+
+With the unit and the slot free, a MUL accepted at *t* starts at *e* = *t* + 3, holds its result at *t* + 21,
+writes back in slot *t* + 17 and completes at *t* + 24. A DIV completes at *t* + 70 in the same way. Two multiplies
+back to back complete 18 edges apart and two divides 64 edges apart.
+
+Early completions
+~~~~~~~~~~~~~~~~~
+
+These operations complete through the single-cycle pipeline, exactly seven edges after their slot, write nothing
+and never start or hold a long unit:
+
+* any operation with a data exception (status 1),
+* DIV or REM with a zero divisor, found in the operand stage (status 2),
+* a reserved opcode (status 4).
+
+A quotient that needs more than 31 digits is found by the divider and reported at its write-back with status 2.
+The slot of a queued operation is its blanked start slot.
+
+Registers
+---------
+
+Two 32-bit registers in the ``clk`` domain are reached through the register port. Their fields, access and reset
+values are defined in *skink-PDU Interface*, section Registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Address
+     - Register
+     - Fields
+   * - 0x0
+     - CONTROL
+     - ``hold_issue`` (bit 0), a reserved bit that reads zero (bit 1)
+   * - 0x1
+     - STATUS
+     - ``write_conflict`` (bit 0, sticky), ``idle`` (bit 1)
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 16 50
+
+   * - Clock
+     - Period
+     - Uncertainty
+     - Domain
+   * - ``clk``
+     - 1.0667 ns
+     - 32 ps setup, 8 ps hold
+     - everything but the service side of the register port
+   * - ``service_clk``
+     - 5.0 ns
+     - 32 ps setup, 8 ps hold
+     - register port handshake, asynchronous to ``clk``
+
+937.5 MHz is a quarter of the DDR5-7500 bus clock, which keeps memory crossings ratioed. Every crossing between the
+two clocks goes through a two-stage synchronizer behind a wrapper, and its path has a maximum delay of 1.0 ns so
+that the qualified address and data settle before the synchronized request can use them.
+
+The macros' clock pins are driven from their own branch of the clock tree, which arrives ahead of the register
+leaves by about 50 ps at the slow corner and about 25 ps at the fast corner (estimate). The early clock meets the
+macros' hold time at the fast corner without delay cells, and the read paths gain the same margin. The write and
+address paths into the macros lose it, which their budgets below allow for.
+
+Timing budgets
+--------------
+
+A ``clk`` stage has 1,066.7 - 32 = 1,034.7 ps for setup. Every figure that includes the macro rests on its
+typical-only model, is derated by 10% and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Path
+     - Derivation
+     - Budget
+   * - macro read, R1 to R2, and store read to store register
+     - 1,034.7 - 1.1 x 218 + 50 (early clock)
+     - 845 ps for select, bypass, check, wires and setup (estimate)
+   * - macro write, E3 to W and load register to L macros, and read address, I to R1
+     - 1,034.7 - 1.1 x 50 - 50 (early clock)
+     - 930 ps for clock-to-output, wires and drivers (estimate)
+   * - macro hold at the fast corner
+     - 1.1 x 50 + 8 - 25 (early clock)
+     - launch clock-to-output and wire at least 38 ps (estimate)
+   * - multiply accumulate loop
+     - one cycle
+     - 1,034.7 ps, about 940 ps used at RVT
+   * - divide digit selection loop
+     - two cycles
+     - 2,069.4 ps
+   * - adder E2 to E3 sign select
+     - slack kept for the late sign change
+     - at least 150 ps of slack
+
+The port budgets follow from the period less the external delay and the uncertainty. For inputs the budget covers
+the wire and buffer to the first register and its setup. For outputs it covers the clock insertion delay, the
+register's clock-to-output and the wire to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 38
+
+   * - Ports
+     - External delay
+     - Internal budget
+     - First or last register
+   * - ``issue_*`` inputs, ``issue_ready``
+     - 480 ps
+     - 554.7 ps
+     - issue register and ready flop, west edge
+   * - ``load_*``
+     - 535 ps
+     - 499.7 ps
+     - load register, north edge of the gap
+   * - ``store_*``
+     - 535 ps
+     - 499.7 ps
+     - store register, column S under the north pins
+   * - ``complete_*``
+     - 430 ps
+     - 604.7 ps
+     - completion register, east strip
+   * - ``csr_*``, each way
+     - 2.0 ns
+     - 2,968 ps
+     - service-side registers, south edge
+
+At most 35% of the cells may be SLVT.
+
+Resets
+------
+
+``rst_n`` (core) and ``service_rst_n`` (register port) are active low and asynchronous at the port. Each passes a
+two-flop synchronizer behind a wrapper into its own domain, giving ``rst`` in the ``clk`` domain and
+``service_rst`` in the ``service_clk`` domain, and ``service_rst_n`` also gives ``service_rst_clk`` in the ``clk``
+domain. ASAP7 scan flops have no asynchronous reset, so every control register has a synchronous reset and pure
+data registers have none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Reset
+     - Cleared
+     - Ports during and right after
+   * - core, ``rst``
+     - issue register, queue, sequencer, long units, pipeline valids, store and completion valids, CONTROL,
+       STATUS, the flop that enables issue and loads
+     - ``issue_ready`` low and loads ignored, in-flight operations dropped without completion. The first edge at
+       which ``issue_ready`` is high again takes both an operation and a load. Register port accesses wait.
+   * - service, ``service_rst`` and ``service_rst_clk``
+     - service side of the register port, and the ``clk``-side request synchronizer and acknowledge
+     - ``csr_ack`` low and ``csr_req`` ignored. The other links and both registers are untouched.
+
+A core reset never touches the handshake flops, because clearing the acknowledge in the middle of a handshake
+would repeat the access and hand its acknowledge to the next request. It only holds off the access and clears
+the registers. The service side stays in reset for at least three ``service_clk`` cycles after ``service_rst_n``
+rises, counted by a stretch counter, so that the ``clk`` side is idle before a new request can arrive. The edge
+by edge behaviour of every port is given in *skink-PDU Interface*, section Resets at the ports.
+
+Scan
+----
+
+Every register is a scan flop, stitched by the flow into eight chains that each stay within one clock domain.
+Chains 0 to 6 are on ``clk`` and chain 7, which holds only the service-side flops, is on ``service_clk``. In shift
+mode both clock ports carry the 100 MHz (10 ns) tester clock and ``scan_enable`` is held high. In functional mode
+``scan_enable`` is held low. In the RTL ``scan_out`` is tied low and ``scan_in`` and ``scan_enable`` are unread.
+The macros are not on the chains.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The core holds standard cells (taps and spares included, fill and decap excluded) and macros at 51% of its area
+less the keep-out. The first estimate is built up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Item
+     - Derivation
+     - Area (um\ :sup:`2`)
+   * - logic cells
+     - 47,300 cells x 0.13 um\ :sup:`2`
+     - 6,149
+   * - scan, clock tree and repair
+     - 20% of logic
+     - 1,230
+   * - spare cells
+     - 35 clusters x 5.16 um\ :sup:`2`
+     - 181
+   * - tap cells
+     - 468 rows x about 10 x 0.029 um\ :sup:`2`
+     - 136
+   * - standard cells
+     -
+     - 7,696
+   * - macros
+     - 16 x 8.36 um x 33.6 um = 16 x 280.9 um\ :sup:`2`
+     - 4,494
+   * - placed total
+     -
+     - 12,190
+   * - core less keep-out at 51%
+     - 12,190 / 0.51
+     - 23,902
+   * - core
+     - plus the 15 x 15 um keep-out
+     - 24,127
+
+The die is a 3:2 rectangle with a 1.08 um margin (four rows) between die and core on every side. With the die
+height on a 0.54 um step, so that both core rows (0.27 um) and sites (0.054 um) fit, the size nearest to 51% is a
+die of 192.78 x 128.52 um and a core of 190.62 x 126.36 um (468 rows of 3,530 sites). Its core area less the
+keep-out is 23,862 um\ :sup:`2`, which puts the estimate at 51.1%. The die size is fixed at RTL freeze from the
+measured cell area, and utilization is measured on the final layout. All coordinates below are die coordinates in
+um.
+
+Keep-out
+~~~~~~~~
+
+The keep-out holds the core's thermal and process monitor. It is 15 x 15 um, centred at 40% of the die width and
+55% of its height, that is at (77.11, 70.69), and covers x 69.61 to 84.61 and y 63.19 to 78.19. It holds no cell and
+no shape on M1 to M4, supply rails included.
+
+Macros
+~~~~~~
+
+The macros stand upright (8.36 um wide, 33.6 um tall) in two rows flush with the core edges. The load bank L lies
+along the north edge (y 93.84 to 127.44), next to the load and store pins, and the result bank R along the south
+edge (y 1.08 to 34.68). The macros have their pins on their west side, so each read port forms one column of a
+north pair and a south pair in which the two macros face each other across a 10 um channel. The west macro of a
+pair (half H) is mirrored as MY and the east macro (half L) is placed R0. The pairs stand 2.16 um apart, columns S
+and C lie west of the keep-out and A and B east of it, placed symmetrically about the keep-out's centre.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 24 38
+
+   * - Column
+     - H macros, MY, x
+     - L macros, R0, x
+     - Instances
+   * - S
+     - 1.08 to 9.44
+     - 19.44 to 27.80
+     - ``s_l_h``, ``s_l_l`` north, ``s_r_h``, ``s_r_l`` south
+   * - C
+     - 29.96 to 38.32
+     - 48.32 to 56.68
+     - ``c_l_h``, ``c_l_l``, ``c_r_h``, ``c_r_l``
+   * - A
+     - 97.54 to 105.90
+     - 115.90 to 124.26
+     - ``a_l_h``, ``a_l_l``, ``a_r_h``, ``a_r_l``
+   * - B
+     - 126.42 to 134.78
+     - 144.78 to 153.14
+     - ``b_l_h``, ``b_l_l``, ``b_r_h``, ``b_r_l``
+
+The result bus runs from the east strip along the south row to the eight R macros and back to the three bypass
+muxes, with a full cycle from the result register to the macros. The load bus runs along the north row to the
+eight L macros.
+
+Regions
+~~~~~~~
+
+Each column's live-value select and operand register sit in the middle band (y 34.68 to 93.84) between its two
+pairs. The densities below are estimates from the unit cell counts, and the placed density map decides the final
+split.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 15 13 37 18
+
+   * - Region
+     - x
+     - Area (um\ :sup:`2`)
+     - Contents
+     - Cells (um\ :sup:`2`)
+   * - west band
+     - 1.08 to 56.68
+     - 3,289
+     - issue register, decode, queue and sequencer along the west edge, S and C read select, store register, C
+       operand register and bypass
+     - 841 (26%)
+   * - gap
+     - 56.68 to 97.54
+     - 4,938
+     - keep-out, multiplier around it, load register and load write stage at the north edge, register port at the
+       south edge
+     - 2,460 (50%)
+   * - A and B band
+     - 97.54 to 153.14
+     - 3,289
+     - A and B read select, operand registers and bypass, divider digit selection and quotient
+     - 1,590 (48%)
+   * - east strip
+     - 153.14 to 191.70
+     - 4,872
+     - divider remainder path, adder, shifter, result mux and register, completion register
+     - 2,488 (51%)
+
+Pins
+~~~~
+
+Pins on the north and south edges are on M5 and those on the east and west edges on M4, at a 0.048 um track pitch,
+so every edge has far more tracks than pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Edge
+     - Pins
+     - Ports and placement
+   * - west
+     - 53
+     - ``issue_*``, ``clk``, ``rst_n``, within the middle band next to the issue register
+   * - north
+     - 271
+     - ``load_*`` over the gap, ``store_*`` over column S
+   * - east
+     - 148
+     - ``complete_*``, next to the completion register
+   * - south
+     - 90
+     - ``csr_*``, ``service_clk``, ``service_rst_n``, ``scan_*``, over the gap and the east strip
+
+Power grid
+~~~~~~~~~~
+
+The grid uses M1 and M2 rails along the rows, M5 straps over the macros (whose supply pins are M4 bars) and M6
+straps. Below M5 it is cut at the keep-out. The static drop must stay within 2% of 0.63 V, that is 12.6 mV, on each
+rail, with 2 mW (3.2 mA) per macro. The strap pitches are set from this limit and the power of the workload run.
+Signals route on M2 to M7.
+
+Spare cells
+~~~~~~~~~~~
+
+Every cell must be within 30 um (Manhattan) of a spare cluster. On a square grid of pitch *p* the farthest point
+from a cluster is *p* away, so the clusters stand on a 28 um grid, leaving 2 um for the cluster's own size. Seven
+columns (x 12.39 to 180.39) and five rows (y 8.26 to 120.26) cover the core with 35 clusters. A cluster that falls on
+a macro or the keep-out moves to the nearest free rows, and the spare-coverage script checks the rule on the final
+layout.
+
+One set of a scan flop and eight gates (NAND2, NOR2, AOI22, OAI22, three inverters and a buffer) takes
+0.86 um\ :sup:`2`. The spares must make up at least 2% of the cell area (154 um\ :sup:`2` of 7,696). Five sets per
+cluster would give 151 um\ :sup:`2`, so every cluster holds six sets (5.16 um\ :sup:`2`), 181 um\ :sup:`2` or 2.3% in
+all. Spare inputs are tied, their outputs float, and their flops are left free for the clock tree. One cluster is
+placed within 10 um of the adder's E3 sign select.
+
+Late changes designed in
+------------------------
+
+The next stepping brings two changes, each a metal-only respin of at most 30 gates. Both revisions are signed off
+with the same limits, the respin is proved equivalent to the patched RTL, and the two layouts differ only in metal
+and via layers. This revision provides for both.
+
+Preferred sign of a zero sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the next revision an ADD or SUB whose result is zero without overflow takes the plus sign C, whatever the sign
+of a. Every other rule stays. The change gates the sign-of-a input of the E3 sign select with the inverted E2 zero
+flag. Because the flag marks an exact zero, a truncated overflow keeps its sign. The paths from both registered
+inputs of that gate through the sign select to the result register keep at least 150 ps of setup slack in this
+revision, to leave room for two inverting spare gates and their detour, and a spare cluster lies within 10 um of
+the sign select.
+
+Divide to millicode
+~~~~~~~~~~~~~~~~~~~
+
+In the next revision bit 1 of CONTROL sends DIV and REM to millicode. Such an operation completes through the
+single-cycle pipeline with status 5 (millicode assist), writes nothing, gives condition code 0 and never starts the
+divider. A data exception still takes priority. This revision provides the reserved bit, which reads zero, the
+CONTROL write strobe in the ``clk`` domain, the divide early-completion path and status code 5. The new bit's flop
+is a spare scan flop joined to the nearest clock leaf and scan chain.
+
+Verification
+------------
+
+The reference model computes the result, condition code, status and write flag of every operation from this
+specification. Its generated vectors cover the edge cases of every opcode and random operands, and the testbench
+checks the unit against them. The workload run of the testbench reports these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Measured over
+     - Bound
+   * - ``alu_ops_per_kcycle``
+     - ADD, SUB, SRP and CMP accepted per 1,000 cycles of a back-to-back phase with no long operation in flight
+     - 1,000
+   * - ``add_latency_cycles``
+     - largest count from issue edge to completion edge of any ADD or SUB
+     - at most 7
+   * - ``mul_cycles``
+     - spacing of the completions of back-to-back multiplies
+     - at most 32
+   * - ``div_cycles``
+     - spacing of the completions of back-to-back divides
+     - at most 66
