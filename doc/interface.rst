@@ -379,7 +379,7 @@ opcode, a DIV or REM with a zero divisor). These operations therefore complete i
 accepted, one per edge. A STORE accepted at *t* gives ``store_valid`` at *t* + 4 and never completes.
 
 A MUL, MULH, DIV or REM that runs completes at the write-back edge that the sequencer gives it. The earliest
-completion is at *t* + 24 for MUL and MULH (with ``MUL_DIGITS`` = 2) and at *t* + 70 for DIV and REM, when the unit
+completion is at *t* + 25 for MUL and MULH (with ``MUL_DIGITS`` = 2) and at *t* + 70 for DIV and REM, when the unit
 and the write-back slot are free. A long operation's completion falls at an edge at which no single-cycle operation
 completes, because its write-back uses an issue slot in which nothing was accepted. Each accepted operation other
 than STORE completes exactly once.

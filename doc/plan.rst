@@ -286,10 +286,11 @@ single-cycle operation waits for a long one only through the blanked slots and t
      - Latency (edges)
      - Make-up
    * - multiplier, ``MUL_DIGITS`` = 2
-     - 18
-     - multiples of a (1), 16 accumulate cycles of two digits (31 / 2 rounded up), final carry-propagate add (1)
+     - 19
+     - operand set-up and the hard multiples of a (2), 16 accumulate cycles of two digits (31 / 2 rounded up),
+       final carry-propagate add (1)
    * - multiplier, ``MUL_DIGITS`` = 1
-     - 33
+     - 34
      - as above with 31 accumulate cycles
    * - divider
      - 64
@@ -298,9 +299,10 @@ single-cycle operation waits for a long one only through the blanked slots and t
 The latency counts from the edge *e* that samples the unit's start to the edge that loads its result into the
 unit's holding registers. The start is a one-cycle pulse in the E1 cycle of the operation's slot, so *e* is three
 edges after the slot. A unit can take a new start at any edge from *e* + latency, while it still holds the
-previous result. The sizing parameter ``MUL_DIGITS`` is set once, at the first synthesis, to come nearest to 48,000
-cells. At ``MUL_DIGITS`` = 1 two multiplies back to back would complete 33 edges apart, one more than the workload
-bound below allows, so that setting also needs the final add to overlap the next multiply's first cycle.
+previous result. The sizing parameter ``MUL_DIGITS`` was to be set at the first synthesis to come nearest to 48,000
+cells. Both settings give more cells than that (the multiplier alone is 14,400 cells at 2 and 12,800 at 1), and at
+``MUL_DIGITS`` = 1 two multiplies back to back would complete 34 edges apart, two more than the workload bound
+below allows. ``MUL_DIGITS`` is therefore 2.
 
 Queue and blanked slots
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,9 +330,9 @@ a slot, so a multiply and a divide that finish together take successive free slo
 both a queued start and a write-back, because a long operation leaves its slot empty after E1. A unit releases its
 holding registers at the edge at which the result register takes the result.
 
-With the unit and the slot free, a MUL accepted at *t* starts at *e* = *t* + 3, holds its result at *t* + 21,
-writes back in slot *t* + 17 and completes at *t* + 24. A DIV completes at *t* + 70 in the same way. Two multiplies
-back to back complete 18 edges apart and two divides 64 edges apart.
+With the unit and the slot free, a MUL accepted at *t* starts at *e* = *t* + 3, holds its result at *t* + 22,
+writes back in slot *t* + 18 and completes at *t* + 25. A DIV completes at *t* + 70 in the same way. Two multiplies
+back to back complete 19 edges apart and two divides 64 edges apart.
 
 Early completions
 ~~~~~~~~~~~~~~~~~
