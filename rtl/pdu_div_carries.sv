@@ -18,7 +18,7 @@ module pdu_div_carries (
                               || (digit == 4'd7 && transfer == 2'd2);
   end
 
-  // Kogge-Stone carries; the levels are kept because ABC otherwise folds the tree into a chain
+  // kogge-stone carries, with every level kept because abc otherwise folds the tree into a slow chain
   (* keep *) logic [5:0][31:0] group_generate;
   logic [4:0][31:0] group_propagate;
 

@@ -24,7 +24,7 @@ module pdu_div_correct (
   assign transfers = {rem_transfer, 2'd0};
   assign divisor_digits = {4'd0, divisor};
 
-  // remainder plus divisor, in the same redundant form
+  // remainder plus divisor
   logic [127:0] plus_sum;
   logic [65:0]  plus_transfer;
 
@@ -40,7 +40,7 @@ module pdu_div_correct (
     );
   end
 
-  // carries, taken in the first correction cycle
+  // carries, registered in the first correction cycle
   logic [31:1] remainder_carries;
   logic [31:1] restored_carries;
 
@@ -65,8 +65,8 @@ module pdu_div_correct (
   assign sign_digit = resolved(rem_sum[127:124], rem_transfer[63:62], remainder_carries[31]);
   assign negative_next = sign_digit[3];
 
-  // The remainder is zero when its position sums read, from the top, nines, one ten, then zeros
-  // (or all zeros), which a neighbour check finds without carries.
+  // the remainder is zero exactly when its position sums read, from the top, nines, then one ten,
+  // then zeros (or all zeros), so a check of each position against its lower neighbour finds it
   logic [31:0] position_ok;
 
   for (genvar i = 0; i < 32; i++) begin : g_zero
@@ -83,7 +83,7 @@ module pdu_div_correct (
 
   assign zero_next = &position_ok;
 
-  // result digits, in the second correction cycle; a negative remainder takes the divisor back
+  // result digits in the second correction cycle, with the divisor added back to a negative remainder
   for (genvar i = 0; i < 31; i++) begin : g_digit
     logic carry;
     if (i == 0) begin : g_bottom

@@ -15,7 +15,7 @@ module pdu_div_normalize (
   logic [3:0]  half4;
   logic [1:0]  half2;
 
-  // bit 0 stands for a nonzero digit below the last one, so the count stops at 31
+  // bit 0 stands for a nonzero digit below digit 0 and stops the count at 31
   assign zero_digit[0] = 1'b0;
   for (genvar i = 0; i < 31; i++) begin : g_zero
     assign zero_digit[i + 1] = divisor[4 * i +: 4] == 4'd0;
@@ -43,7 +43,7 @@ module pdu_div_normalize (
   assign divisor_2 = shift[1] ? {divisor_4[115:0], 8'd0} : divisor_4;
   assign divisor_norm = shift[0] ? {divisor_2[119:0], 4'd0} : divisor_2;
 
-  // leading dividend digits after a shift by the same count; the low digits are fed unshifted
+  // leading dividend digits after the same shift
   logic [247:0] dividend;
   logic [247:0] dividend_16;
   logic [247:0] dividend_8;

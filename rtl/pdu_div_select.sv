@@ -59,7 +59,7 @@ module pdu_div_select (
                           units_product[3:0]};
   end
 
-  // estimate from the four leading position sums (0 to 11 each) plus a bias, with carry lookahead
+  // estimate from the four leading position sums (0 to 11 each) plus a bias
   function automatic logic [15:0] estimate(input logic [19:0] positions, input logic [4:0] bias);
     logic [4:0]  position [4];
     logic [4:0]  bottom;
@@ -100,8 +100,9 @@ module pdu_div_select (
   assign plus_one = estimate(positions, 5'd1);
   assign plus_eight = estimate(positions, 5'd8);
 
-  // above[k] is set when the digit is at least k - 8; the estimates lie within -1000 to 1007,
-  // so their leading digit is 0, 1 or 9
+  // above[k] is set when the digit is at least k - 8. for k > 8 the estimate plus one must reach
+  // k - 8 times the two leading divisor digits, and for k <= 8 the estimate plus nine must reach
+  // k - 8 times them. the estimates lie within -1000 and 1007, so their leading digit is 0, 1 or 9.
   logic [17:0] above;
 
   for (genvar j = 0; j < 9; j++) begin : g_negative

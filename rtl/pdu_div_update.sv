@@ -9,7 +9,7 @@ module pdu_div_update (
   output logic [63:2]  transfer_next
 );
 
-  // multiples that need no carry propagation: one, two, five and ten times the divisor
+  // multiples without carry propagation
   function automatic logic [127:0] doubled(input logic [127:0] value);
     logic [127:0] result;
     logic [3:0]   digit;
@@ -65,13 +65,14 @@ module pdu_div_update (
                       | ({128{low_select[0]}} & times2);
   assign increment = {1'b0, high_select[3] | high_select[2]} + {1'b0, low_select[3] | low_select[2]};
 
-  // ten times the remainder plus the next dividend digit; the top position drops out
+  // ten times the remainder plus the next dividend digit, modulo 10^32
   logic [127:0] shifted_sum;
   logic [63:0]  shifted_transfer;
 
   assign shifted_sum = {rem_sum[123:0], next_digit};
   assign shifted_transfer = {rem_transfer[61:2], 2'd0, increment};
 
+  // one digit adder a position, since each position sums to at most 29
   logic [65:2] transfer_out;
 
   for (genvar i = 0; i < 32; i++) begin : g_digit

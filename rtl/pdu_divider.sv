@@ -15,7 +15,7 @@ module pdu_divider
   output logic [2:0]   out_status
 );
 
-  // sequence: even steps select a digit, odd steps update the remainder
+  // sequence, with digit selection on even steps and remainder update on odd steps
   logic       busy;
   logic [5:0] step;
   logic       select_phase;
@@ -41,7 +41,7 @@ module pdu_divider
   assign correct_phase = busy & (step == 6'd62);
   assign finish_phase = busy & (step == 6'd63);
 
-  // operand set-up, in the cycle of start
+  // operand set-up in the start cycle
   logic [4:0]   norm_shift;
   logic [123:0] norm_divisor;
   logic [123:0] norm_high;
@@ -111,12 +111,14 @@ module pdu_divider
     end
   end
 
-  // remainder update; the next dividend digit is taken from the position of the normalized dividend
+  // remainder update
   logic [123:0] dividend_low;
   logic [3:0]   next_digit;
   logic [127:0] sum_next;
   logic [63:2]  transfer_next;
 
+  // the dividend register holds a unshifted, so the digit that normalization would have
+  // brought to the top is picked by the static shift count
   always_comb begin
     next_digit = 4'd0;
     for (int i = 0; i < 31; i++) begin
@@ -137,7 +139,7 @@ module pdu_divider
     .transfer_next(transfer_next)
   );
 
-  // final correction: carries in the first cycle, digits in the second
+  // final correction
   logic [30:1]  remainder_carry_next;
   logic [30:1]  restored_carry_next;
   logic         negative_next;
@@ -159,7 +161,7 @@ module pdu_divider
     .remainder(remainder)
   );
 
-  // the dividend register is free after the last digit and keeps the carries
+  // the dividend register is free after the last digit and holds the correction carries
   logic remainder_zero;
 
   always_ff @(posedge clk) begin
@@ -222,12 +224,12 @@ module pdu_divider
   assign value_2 = final_shift[1] ? {8'd0, value_4[123:8]} : value_4;
   assign value_1 = final_shift[0] ? {4'd0, value_2[123:4]} : value_2;
 
-  // sign and condition code; a restored remainder is never zero
+  // sign and condition code
   logic zero;
   logic minus;
 
   assign zero = remainder_op ? remainder_zero : quotient_final == 124'd0;
-  assign minus = remainder_op | zero ? minus_a : minus_a ^ minus_b;
+  assign minus = (remainder_op | zero) ? minus_a : minus_a ^ minus_b;
 
   always_ff @(posedge clk) begin
     if (finish_phase) begin
