@@ -1,0 +1,2 @@
+# repair and port buffers come without supply connections
+global_connect

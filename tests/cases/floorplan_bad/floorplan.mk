@@ -1,0 +1,3 @@
+export PDU_KEEPOUT = 20.0 20.0 35.0 35.0
+export PDU_UTILIZATION = 0.51
+export PDU_GROWTH_SHARE = 0.05
