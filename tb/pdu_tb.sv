@@ -1756,6 +1756,22 @@ module pdu_tb;
       traffic_with_filler(20);
       quick_op(OP_DIV, random_number(1'b0), {124'h0, 4'hc}, '0, 1'b0, 6'd0, 4'd0, dest);
       traffic_with_filler(40);
+
+      // a negative last remainder whose restoring carry runs into a position sum of eight
+      quick_op(OP_REM, {124'h61353686148814980, 4'hc}, {124'h30809121679583971, 4'hc}, '0, 1'b0, 6'd0, 4'd0, dest);
+      wait_long_quiet();
+
+      // high dividend parts written as results, so that c is read from the result bank
+      for (int k = 0; k < 2; k++) begin
+        quick_op(OP_ADD, {{31{k == 0 ? 4'd7 : 4'd8}}, 4'hc}, small_number(0, 1'b0), '0, 1'b0, 6'd0, 4'd0, c);
+        drain();
+        loaded_register({{31{4'd9}}, 4'hc}, b);
+        loaded_register(number_of_length(31, 4'hc), a);
+        dest = fresh_register();
+        wait_ready();
+        void'(put_op(OP_DIV, a, b, c, 1'b1, dest, 6'd0, 4'd0));
+        wait_long_quiet();
+      end
       drain();
     endtask
 
