@@ -350,24 +350,25 @@ Clocks, resets and scan
      - in
      - south
      - both
-     - 5.0 ns
+     - 40% of period
      - shift when high, held low in functional mode
    * - ``scan_in``
      - 8
      - in
      - south
      - both
-     - 5.0 ns
+     - 40% of period
      - chain inputs, chain 7 on ``service_clk`` and the others on ``clk``
    * - ``scan_out``
      - 8
      - out
      - south
      - both
-     - 5.0 ns
+     - 40% of period
      - chain outputs, low in functional mode
 
-The scan ports are timed in shift mode only, in which both clock ports carry the 10 ns tester clock. ``rst_n`` and
+In shift mode both clock ports carry the 10 ns tester clock, so the scan budgets are 4.0 ns there. In functional
+mode ``scan_enable`` and the chain ports keep 40% of their own clock's period. ``rst_n`` and
 ``service_rst_n`` each enter a two-flop synchronizer and have no budget.
 
 Transfers

@@ -30,7 +30,7 @@ set service_arrival [at_mean_arrival service_clk]
 set issue_inputs [get_ports -filter "direction == input" issue_*]
 set_input_delay {*}$clk_arrival -max 480 $issue_inputs
 set_input_delay {*}$clk_arrival -min 0 $issue_inputs
-set_output_delay {*}$clk_arrival -max 535 [get_ports issue_ready]
+set_output_delay {*}$clk_arrival -max 480 [get_ports issue_ready]
 set_output_delay {*}$clk_arrival -min 0 [get_ports issue_ready]
 
 # load return and store, north edge
