@@ -20,7 +20,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc f
 FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/place_hooks.tcl
 
-.PHONY: check model synth floorplan place check-place check-floorplan check-floorplan-bad early image ci-flow \
+.PHONY: density-map check model synth floorplan place check-place check-floorplan check-floorplan-bad early image ci-flow \
 	clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -96,3 +96,7 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/floorplan.mk
+
+# placement density map (doc/pdu_density.png was made by it)
+density-map: $(RESULTS)/3_place.odb
+	openroad -python -exit scripts/density_map.py --odb $(RESULTS)/3_place.odb --png build/pdu_density.png --scale 8

@@ -1,0 +1,45 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C, 5% OCV,
+10% on the macro) for setup and at the fast corner for hold, with the functional constraints. Before the clock tree
+the clocks are ideal and no parasitics are extracted, so those figures are estimates of the layout to come. The
+macro has a typical view only, so every path through it is an estimate as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 9 9 10 10 8 22
+
+   * - Run
+     - Source
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - working copy before b38eb83
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 59,983 cells, 11,234 um\ :sup:`2` with macros
+   * - r02
+     - 9fcc6ab
+     - detailed placement, global route for congestion
+     - +82.9
+     - 0
+     - -13.5 (TNS -612)
+     - 0
+     - not routed
+     - 58,148 cells after synthesis, 11,593 um\ :sup:`2` placed, 45.9% of core less keep-out
+
+Records
+-------
+
+- ``r01_first_synthesis.rst``: cell count at full size and the choice of ``MUL_DIGITS``.
+- ``r02_first_placement.rst``: placed timing, hold before the tree, congestion, utilization and flow time.
