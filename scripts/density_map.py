@@ -1,10 +1,12 @@
 import argparse
-import struct
+import os
 import sys
-import zlib
 
 import odb
 import openroad
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from png_image import write_png  # noqa: E402
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
@@ -88,15 +90,7 @@ width = columns * args.scale
 height = rows * args.scale
 
 
-def chunk(kind, data):
-    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
-
-
-with open(args.png, "wb") as image:
-    image.write(b"\x89PNG\r\n\x1a\n")
-    image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    image.write(chunk(b"IDAT", zlib.compress(b"".join(pixels), 9)))
-    image.write(chunk(b"IEND", b""))
+write_png(args.png, width, height, pixels)
 
 print(f"density map {columns} x {rows} bins of {args.bin} um, densest bin {densest:.0%}, written to {args.png}")
 sys.exit(0)

@@ -37,7 +37,8 @@ path reaches a macro.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
 reference model (`model/`), the full RTL, the self-checking bench (ten runs) with 100% line and branch coverage and
-its mutants, constraints for the functional and shift modes, and the flow through placement with its checks. The
+its mutants, constraints for the functional and shift modes, and the flow through placement with its checks.
+Sign-off's structure and crossings checks pass on the placed netlist (r02), ahead of a final one. The
 placed setup timing at the slow corner is met with 83 ps to spare.
 
 Open:
@@ -52,7 +53,6 @@ Open:
 - Mutants of the second draw (`--seed 2`): two survive. One forces `slot_reads_a`, which changes
   `complete_status` only while `complete_valid` is low (no value is specified there). The other changes only when
   a MUL starts after a queued DIV, not what it returns, and needs a latency check that the bench lacks.
-- The density map is committed (`doc/pdu_density.png`); a routing congestion map is not yet.
 - CI's flow part takes about 34 minutes against an aim of 20.
 
 ## Use
@@ -77,6 +77,7 @@ placement with its checks and `signoff run --early` (`make ci-flow`).
 | `make early` | `signoff run --early` on the placed database |
 | `make image` | the layout picture (`doc/pdu_place.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
+| `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
 
 `build/` holds every result; make it a link to a folder outside the checkout to keep results between clones.
 
