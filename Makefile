@@ -19,9 +19,9 @@ RTL_FILES = $(RTL_DIR)/pdu_pkg.sv $(filter-out $(RTL_DIR)/pdu_pkg.sv,$(sort $(wi
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc flow/scan_replace.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_macros.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc
 ROUTE_INPUTS = flow/route.mk
-FINAL_INPUTS = flow/route.mk flow/final_parasitics.tcl
+FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
 .PHONY: congestion-map density-map check model synth floorplan place check-place check-floorplan check-floorplan-bad early image ci-flow \
 	clean-flow FORCE

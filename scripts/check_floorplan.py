@@ -247,15 +247,26 @@ def source_port(net):
     return None
 
 
+def is_spare(inst):
+    # a spare flop drives nothing until an ECO joins it, so it stays off the
+    # chains and keeps its scan enable tied
+    output = inst.findITerm("QN").getNet()
+    return output is None or len(output.getITerms()) + len(output.getBTerms()) == 1
+
+
 def check_scan(block):
     flops = {}
     off_enable = []
+    spares = []
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock() or not master.findMTerm("CLK"):
             continue
         if not (master.findMTerm("SI") and master.findMTerm("SE")):
             fail(f"register {inst.getName()} ({master.getName()}) is not a scan flop")
+            continue
+        if is_spare(inst):
+            spares.append(inst.getName())
             continue
         if source_port(inst.findITerm("SE").getNet()) != "scan_enable":
             off_enable.append(inst.getName())
@@ -294,7 +305,7 @@ def check_scan(block):
     unchained = set(flops) - chained
     if unchained:
         fail(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
-    print(f"{len(flops)} scan flops, {len(chained)} on chains")
+    print(f"{len(flops)} scan flops, {len(chained)} on chains, and {len(spares)} spare flops that drive nothing")
 
 
 def main():

@@ -1,0 +1,15 @@
+# clock tree
+# the stock arguments less the non-default rule, because repair_timing after
+# the tree stops with ODB-0445 on rule-routed clock nets
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+	-apply_ndr none
+export PRE_CTS_TCL = flow/cts_wires.tcl
+export POST_CTS_TCL = flow/cts_repair.tcl
+
+# repair after the tree
+# the port budgets move with the tree, so the flow's own repair is skipped
+# and the hook reads the constraints again first
+export SKIP_CTS_REPAIR_TIMING = 1
+export PDU_CONSTRAINTS = flow/pdu_flow.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
