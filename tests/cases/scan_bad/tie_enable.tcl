@@ -23,8 +23,12 @@ if {$flop eq ""} {
 set tie_net ""
 foreach inst [$block getInsts] {
   if {[string match TIELO* [[$inst getMaster] getName]]} {
-    set tie_net [[$inst findITerm L] getNet]
-    break
+    set candidate [[$inst findITerm L] getNet]
+    # the spare clusters' ties are dont_touch
+    if {$candidate ne "NULL" && ![$candidate isDoNotTouch]} {
+      set tie_net $candidate
+      break
+    }
   }
 }
 if {$tie_net eq "" || $tie_net eq "NULL"} {
