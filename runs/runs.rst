@@ -37,9 +37,19 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - not routed
      - 58,148 cells after synthesis, 11,593 um\ :sup:`2` placed, 45.9% of core less keep-out
+   * - r03
+     - bd9ffd8, clean clone as CI runs it
+     - detailed placement with spare clusters
+     - +80.0
+     - 0
+     - not repaired
+     - not run
+     - not routed
+     - 11,873 um\ :sup:`2` placed, spares 3.9% of cell area
 
 Records
 -------
 
 - ``r01_first_synthesis.rst``: cell count at full size and the choice of ``MUL_DIGITS``.
 - ``r02_first_placement.rst``: placed timing, hold before the tree, congestion, utilization and flow time.
+- ``r03_spares.rst``: spare clusters, the own scan and four-state simulations, and the flow as CI runs it.
