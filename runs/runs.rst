@@ -46,6 +46,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - not run
      - not routed
      - 11,873 um\ :sup:`2` placed, spares 3.9% of cell area
+   * - r04
+     - bd9ffd8
+     - clock tree, global route; detailed route stopped
+     - +4.0 at global route
+     - 0
+     - +15.0
+     - 0
+     - 3,585 router violations, unfinished
+     - 12,161 um\ :sup:`2` at global route, 48%
 
 Records
 -------
@@ -53,3 +62,4 @@ Records
 - ``r01_first_synthesis.rst``: cell count at full size and the choice of ``MUL_DIGITS``.
 - ``r02_first_placement.rst``: placed timing, hold before the tree, congestion, utilization and flow time.
 - ``r03_spares.rst``: spare clusters, the own scan and four-state simulations, and the flow as CI runs it.
+- ``r04_clock_tree_first_route.rst``: the clock tree, global route and a detailed route stopped unfinished.

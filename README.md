@@ -9,14 +9,14 @@ and status registers.
 
 ![Placed layout: macros in the north and south rows, the keep-out in red](doc/pdu_place.png)
 
-The picture comes from run r02 (commit 9fcc6ab) and the figures from r02 and r03 (commit bd9ffd8, with spare
-cells; the RTL is that of this tree). Both stop after detailed placement. The design is **not signed off**: the clock
-tree, routing and GDS are not built yet.
+The picture comes from run r02 (commit 9fcc6ab) and the figures from r02 to r04 (r03 and r04 from commit bd9ffd8,
+with spare cells; the RTL is that of this tree). r02 and r03 stop after detailed placement, and r04 after global
+route. The design is **not signed off**: routing was not finished and no GDS is built yet.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | worst setup slack +80.0 ps, TNS 0 after placement, ideal clocks | r03 |
-| Hold at FF | 8 ps uncertainty | -13.5 ps before the clock tree (TNS -612 ps, macro write data) | r02 |
+| Hold at FF | 8 ps uncertainty | +15.0 ps after the clock tree and global route, not routed | r04 |
 | Add latency | 7 cycles | 7 | bench, `test=workload` |
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
 | Multiply spacing | at most 32 cycles | 19 | bench, `test=workload` |
@@ -46,9 +46,11 @@ placed setup timing at the slow corner is met with 83 ps to spare.
 Open:
 - Clock tree (with the macros' early clock branch), hold repair, routing, antennas, fill, GDS, `make signoff` and
   the whole `signoff` run in both modes.
-- The project's own checks of IR drop, SLVT share, spare coverage and skew on the final layout. The clock-tree and
-  routing settings (`flow/cts.mk`, `flow/route.mk` and their hooks) are first drafts that have not been run through
-  to a checked result.
+- The project's own checks of IR drop, SLVT share, spare coverage and skew on the final layout.
+- The clock-tree and routing settings (`flow/cts.mk`, `flow/route.mk` and their hooks) have been run through the
+  clock tree and global route once (r04: setup +4.0 ps at SS, hold +15.0 ps at FF, no overflow). Detailed routing
+  was stopped unfinished, and the macros' early clock branch is not built: the tree balances the macros to the
+  registers instead.
 - Utilization: the floorplan sized the core for 20% growth from synthesis, and only 4.4% was spent by placement, so
   the outline is to be recomputed from the measured area at RTL freeze.
 - The design is about 9% over its planned size (`runs/r01_first_synthesis.rst`).
