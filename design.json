@@ -79,7 +79,8 @@
       "+test=reset_core",
       "+test=reset_service",
       "+test=csr",
-      "+test=exceptions"
+      "+test=exceptions",
+      "+test=reset_port"
     ]
   },
   "spec": "doc/plan.rst",

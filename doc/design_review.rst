@@ -4,8 +4,8 @@ skink-PDU Design Review
 The architecture plan was reviewed against the requirements alone, before any design work, by reviewers who had
 no part in it. Each looked for one kind of failure (ordinary operation, limits and errors and mode changes, and
 budgets) and reported only faults that could be shown by a concrete case. The plan was fixed for each fault, and
-the fixes are part of *skink-PDU Specification*. The last row was found later, while the specification was written
-from the fixed plan.
+the fixes are part of *skink-PDU Specification*. Row 9 was found later, while the specification was written from
+the fixed plan, and rows 10 to 14 by a second reading of the plan against the requirements.
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +87,52 @@ from the fixed plan.
        *t* + 2, the edge at which the store read of a STORE issued at *t* captures its address, and the macro
        returns the old data, so the STORE sends the previous value.
      - high
-     - The specification states the corrected rule, under which a STORE sends results written at *t* + 1 or
-       earlier (single-cycle operations issued up to *t* - 5). No store bypass is added, because the core issues
-       a STORE only when its register is visible by that rule.
+     - The specification first narrowed the STORE's rule by one edge. Row 11 replaced that with a store bypass,
+       so a STORE now sees what an operand sees.
      - ``test=directed``: STORE at distances 4 and 5 from the operation that writes its register
+
+   * - 10
+     - A MUL is about to write back, a DIV with a zero divisor waits in the queue, and one blanked slot *s* serves
+       both the DIV's start and the MUL's write-back. The DIV completes through its own slot at *s* + 6, the
+       same edge as the long result, and one completion is lost.
+     - high
+     - A blanked slot serves a queued start or a write-back, never both. The sequencer already planned them in
+       different slots; the specification said otherwise and was corrected.
+     - ``test=longops``: queued DIV and REM with a zero divisor and queued operations with a data exception,
+       swept across a MUL's and a DIV's write-back
+   * - 11
+     - An ADD to r5 is issued at edge 0 and a STORE of r5 at edge 4, which the visibility rule allows. The store
+       read captures its address at edge 6, the edge that writes r5 into the macros, and sends the old value.
+     - high
+     - A store bypass takes the result from the completion register when the register written at the store
+       read's edge is the STORE's. This replaces the narrower STORE rule of row 9.
+     - ``test=directed``: STORE at distances 3, 4 and 5 from ADD and SRP and from a long write-back
+   * - 12
+     - A queued DIV reads its divisor only at its start, up to about 130 edges after acceptance. A load or an ADD
+       to that register accepted after the DIV changes the quotient, although the rule is stated by issue edge.
+     - medium
+     - The specification states that a queued operation reads its sources at its start, and the core never writes
+       a source of an accepted operation before that operation completes. The testbench asserts it on its own
+       stimulus.
+     - assertion in the testbench, seen to fail with ``make bench-rule-bad``
+   * - 13
+     - The 62-digit dividend has two sign nibbles. With the sign of a, a product +10\ :sup:`30` x -10 whose low
+       half were +0 would divide back to +10\ :sup:`30`. With the sign of c, -2 x -3 (high half -0) would divide
+       back to -2.
+     - medium
+     - None needed. The dividend takes the sign of a, and MUL always carries the sign of a nonzero product,
+       because its zero-digit case is an overflow that keeps the exact sign. The specification now says so.
+     - ``make model`` and ``test=directed``: both products divided back
+   * - 14
+     - A read is acknowledged on the ``clk`` side and a core reset follows before the service side captures the
+       data. If the read data register were cleared by the reset, the service side could capture a mixture. A
+       service reset during which the pins change could likewise change the address and data under an access
+       that a core reset had held off.
+     - medium
+     - The read holding register has no reset and loads only at an access, which was already the case. The
+       service side's address and data now load only while no request is registered.
+     - ``test=reset_core`` and ``test=reset_service``: core reset swept across the acknowledge, and a service
+       reset with changing pins swept against the end of a core reset
 
 The review also recomputed, and found sound, the 7-cycle add count and the port budgets at the slow corner, the
 macro read and write paths with the derate for the typical-only model, the multiply accumulate loop (about 940 of

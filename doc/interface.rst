@@ -555,14 +555,16 @@ the next request.
      - low
      - idle
 
-The service side registers the inputs on ``service_clk``. The request crosses into ``clk`` through a two-stage
-synchronizer, and the address and data are used only while the synchronized request is high. The access is done
-at the first ``clk`` edge at which the synchronized request is high, the acknowledge is low and the core side is
-not in reset. A write updates the register at that edge, and a read loads a holding register. The acknowledge
-rises at the same edge and crosses back through a two-stage synchronizer. ``csr_ack`` and ``csr_rdata`` are loaded
-together at the next ``service_clk`` edge. Outside a reset, ``csr_ack`` rises three or four ``service_clk`` edges
-after the edge that first registers ``csr_req`` high, and falls three or four edges after the edge that first
-registers it low. A whole access takes about ten ``service_clk`` cycles.
+The service side registers every input on each ``service_clk`` edge. A second register takes the request from
+there, and holding registers take the write flag, address and data only while that second register is low, so that
+they keep the values sampled with the request until the request has fallen. The request crosses into ``clk``
+through a two-stage synchronizer, and the address and data are used only while the synchronized request is high.
+The access is done at the first ``clk`` edge at which the synchronized request is high, the acknowledge is low and
+the core side is not in reset. A write updates the register at that edge, and a read loads a holding register. The
+acknowledge rises at the same edge and crosses back through a two-stage synchronizer. ``csr_ack`` and ``csr_rdata``
+are loaded together at the next ``service_clk`` edge. Outside a reset, ``csr_ack`` rises four or five
+``service_clk`` edges after the edge that first registers ``csr_req`` high, and falls four or five edges after the
+edge that first registers it low. A whole access takes about twelve ``service_clk`` cycles.
 
 A write of CONTROL takes effect on ``issue_ready`` two edges of ``clk`` after the access, which is always before
 ``csr_ack`` rises.
@@ -707,15 +709,16 @@ A single-cycle operation accepted at *t* - *d* and a STORE accepted at *t* of it
    * - Distance *d*
      - ``store_data``
    * - 5 or more
-     - the result, written at *t* + 1 or earlier
+     - the result, from the register file
    * - 4
-     - the previous value, because the result is written at *t* + 2, the edge of the store read (outside the
-       core's guarantees)
+     - the result, from the completion register through the store bypass, because the result is written at
+       *t* + 2, the edge of the store read
    * - 3 or less
-     - the previous value
+     - the previous value (outside the core's guarantees)
 
-A long result is sent by a STORE accepted at *t* when its write-back edge *b* + 6 is at *t* + 1 or earlier, which
-holds whenever its completion was sampled by edge *t*.
+A long result written back in slot *b* is sent by a STORE accepted from *b* + 4 onward, as for an operand. If a
+load accepted at *t* + 1 writes the STORE's register at the same edge as a result, the STORE sends the result,
+although the register keeps the load (outside the core's guarantees).
 
 Result and load on one register at one edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,6 +736,17 @@ The write-back port takes one result per edge. A multiply and a divide whose res
 written back at successive free slots, and the order between them is free. A test must accept either order, must
 see each tag exactly once, and must still see every ADD and SUB complete exactly 7 edges after acceptance.
 
+A queued operation that completes through its own slot (a data exception, or a DIV or REM with a zero divisor)
+completes seven edges after that slot, which is never a write-back slot. Its completion and a long result
+written back near the same edge therefore appear at different edges, and both tags complete exactly once.
+
+Sources of a queued operation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A queued MUL, MULH, DIV or REM reads its sources in its start slot, not at its acceptance. A load or an operation
+that writes one of its sources before it completes is outside the core's guarantees, and the operation then uses
+whichever value its start slot sees by the visibility rule.
+
 Full queue
 ~~~~~~~~~~
 
@@ -747,7 +761,7 @@ Blanked slots
 ~~~~~~~~~~~~~
 
 ``issue_ready`` is also low for one edge in each slot that the sequencer blanks, once for each queued operation's
-start and once for each long result's write-back (one slot can serve both). ``hold_issue`` and a full queue keep it
+start and once for each long result's write-back (never one slot for both). ``hold_issue`` and a full queue keep it
 low as well. Loads are taken at every one of these edges.
 
 Register port across resets
@@ -767,7 +781,8 @@ A core reset alone holds off accesses but never drops or repeats a handshake:
        of the reset, a write is kept and a read returns the value after the reset. A test must accept either
        outcome and can read the register back to learn which one occurred.
    * - 2, 3
-     - The handshake finishes normally. A write done in it is cleared by the reset.
+     - The handshake finishes normally. A read returns the value read at its access, because the holding register
+       has no reset, and a write done in it is cleared by the reset.
    * - 4
      - No effect. A request raised during the reset waits for its end.
 

@@ -143,7 +143,10 @@ Divide
 
 The dividend has 62 digits. Its high 31 digits are those of c, or zero when ``issue_use_c`` is clear, and its low
 31 digits are those of a. Its sign is the sign of a, and the sign of c is checked for validity and otherwise
-ignored. The quotient is truncated toward zero. A divide exception occurs when the digits of b are all zero, or
+ignored. A product divides back correctly when MULH gives c and MUL gives a, because MUL always carries the sign of
+a nonzero product: when its 31 digits are zero and the product is not, it has overflowed and keeps the exact sign.
+For example +10\ :sup:`30` x -10 gives MULH -1 and MUL -0 with condition code 3, and that pair divided by +10 gives
+-10\ :sup:`30`. MULH may take the sign of a instead (-2 x -3 gives MULH -0 and MUL +6), which the divide ignores. The quotient is truncated toward zero. A divide exception occurs when the digits of b are all zero, or
 when the quotient needs more than 31 digits, which is exactly when the magnitude of c is not less than that of b.
 
 Exceptions
@@ -216,7 +219,14 @@ Store path
 A STORE accepted at edge *t* goes through I and R1 like any other operation. The S macros capture its address at
 *t* + 2, from the R1-stage register number, and its live-value entry is read at the same edge. The store register
 (``store_valid``, ``store_tag``, ``store_data``) is loaded at *t* + 3, so the core samples ``store_valid`` at
-*t* + 4. The store path has no bypass.
+*t* + 4.
+
+The R macros are written at *t* + 2 with the result of an operation issued at *t* - 4, and a macro read at its own
+write edge returns the old data. The store register therefore takes its data from the completion register, which
+holds that result during the cycle after the write, when the register number written at *t* + 2 equals the STORE's.
+The comparison is made during R1 against the result register and registered at *t* + 2, so the completion
+register's data crosses from the east strip to column S in a full cycle. A load written at *t* + 2 was accepted
+after the STORE and is not forwarded.
 
 Register file
 -------------
@@ -247,16 +257,14 @@ An operation issued at edge *t* reads every load accepted at an edge up to and i
 single-cycle operation issued at an edge up to and including *t* - 4, and every long result whose completion was
 sampled by edge *t*.
 
-A STORE issued at edge *t* sends every load accepted at an edge up to and including *t* and every result written at
-an edge up to and including *t* + 1, that is the results of single-cycle operations issued up to *t* - 5 and the long
-results whose completion was sampled by edge *t*. A STORE therefore sees one single-cycle result fewer than an
-operand read at the same edge. The result of an operation issued at *t* - 4 is written at *t* + 2, the edge at which
-the store read captures its address, and the macro returns the old data.
+The rule holds for a STORE in the same way. The result of an operation issued at *t* - 4 is written at *t* + 2, the
+edge at which the store read captures its address, and reaches the store register through the store bypass.
 
 The core relies on this rule as follows. It never issues an operation that reads a register before the register's
 value is visible by the rule. It never writes a register, by load or by operation, that an accepted operation will
-read until that operation has completed, and it never rewrites the register of a STORE issued at *t* before edge
-*t* + 3. It never has two writes of one register outstanding.
+read until that operation has completed. This matters most for a queued MUL, MULH, DIV or REM, which reads its
+sources only at its start, up to about 130 edges after its acceptance. The core never rewrites the register of a
+STORE issued at *t* before edge *t* + 3, and never has two writes of one register outstanding.
 
 Bypass
 ~~~~~~
@@ -317,18 +325,22 @@ other edge while one entry waits, and low while both wait.
 
 A queued operation starts in an issue slot that the sequencer blanks by holding ``issue_ready`` low at that edge,
 decided one edge ahead, so that its start is sampled at or after the unit's free edge. It then reads its operands
-through R1 and R2 like any other operation.
+through R1 and R2 like any other operation. A long operation therefore reads its sources in its start slot, which
+can come many edges after it was accepted. The core never writes a source register of an accepted operation before
+that operation completes (see Visibility).
 
 Write-back slots
 ~~~~~~~~~~~~~~~~
 
 The write-back port and the completion port carry one result per edge. A long result is taken into the result
 register at edge *b* + 5 of a blanked slot *b*, in which nothing was issued, written at *b* + 6 and its completion
-sampled at *b* + 7. The sequencer reserves *b* when the unit starts, as the earliest free slot with
-*b* + 5 >= *e* + latency + 1, and keeps it free by holding ``issue_ready`` low at *b*. Two long results never share
-a slot, so a multiply and a divide that finish together take successive free slots. One blanked slot can serve
-both a queued start and a write-back, because a long operation leaves its slot empty after E1. A unit releases its
-holding registers at the edge at which the result register takes the result.
+sampled at *b* + 7. The sequencer grants *b* once the unit's result will be held by *b* + 5, taking the earliest
+slot not already blanked, and keeps it free by holding ``issue_ready`` low at *b*. When both units ask at one
+edge, the multiplier is granted first. Two long results never share
+a slot, so a multiply and a divide that finish together take successive free slots. A blanked slot serves either a
+queued start or a write-back, never both. A queued operation can still complete through its own slot (a data
+exception, or a divide with a zero divisor), and its completion would then meet the long result at *b* + 6. A unit
+releases its holding registers at the edge at which the result register takes the result.
 
 With the unit and the slot free, a MUL accepted at *t* starts at *e* = *t* + 3, holds its result at *t* + 22,
 writes back in slot *t* + 18 and completes at *t* + 25. A DIV completes at *t* + 70 in the same way. Two multiplies
@@ -395,6 +407,20 @@ The macros' clock pins are driven from their own branch of the clock tree, which
 leaves by about 50 ps at the slow corner and about 25 ps at the fast corner (estimate). The early clock meets the
 macros' hold time at the fast corner without delay cells, and the read paths gain the same margin. The write and
 address paths into the macros lose it, which their budgets below allow for.
+
+The tree is checked on the final layout with extracted parasitics against these targets, at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Measure
+     - Target
+   * - spread of clock arrival among the port registers of one interface (``issue_*``, ``load_*``, ``store_*``,
+       ``complete_*``, ``csr_*``)
+     - at most 40 ps
+   * - macro clock pins (``rclk``, ``wclk``) against the mean arrival at the ``clk`` registers
+     - 25 to 75 ps earlier
 
 Timing budgets
 --------------
@@ -491,7 +517,12 @@ data registers have none.
 A core reset never touches the handshake flops, because clearing the acknowledge in the middle of a handshake
 would repeat the access and hand its acknowledge to the next request. It only holds off the access and clears
 the registers. The service side stays in reset for at least three ``service_clk`` cycles after ``service_rst_n``
-rises, counted by a stretch counter, so that the ``clk`` side is idle before a new request can arrive. The edge
+rises, counted by a stretch counter, so that the ``clk`` side is idle before a new request can arrive. The
+read holding register on the ``clk`` side has no reset and loads only at an access, which a core reset holds off, so
+read data that the service side is about to capture never changes under a core reset. The service side's address,
+write flag and write data load only while no request is registered, so they stay still from the edge that
+registers the request until one ``service_clk`` cycle after it falls, whatever the pins do during a service reset.
+The synchronized request falls within three ``clk`` cycles, well inside that cycle. The edge
 by edge behaviour of every port is given in *skink-PDU Interface*, section Resets at the ports.
 
 Scan

@@ -83,6 +83,20 @@ expect("quotient all nines", model.DIV, packed(NINES + "C"), 0x7C, written(NINES
 expect("remainder of all nines", model.REM, packed(NINES + "C"), 0x7C, written("6C", 2), c=0x6C, use_c=True)
 expect("c not read without use_c", model.DIV, 0x8C, 0x2C, written("4C", 2), c=(1 << 128) - 1)
 
+# products divided back: MUL carries the product's sign even with zero digits
+product_high = model.execute(model.MULH, packed(TOP + "C"), 0x10D)
+product_low = model.execute(model.MUL, packed(TOP + "C"), 0x10D)
+check("1e30 x -10, high half -1", product_high == written("1D", 1))
+check("1e30 x -10, low half -0 with overflow", product_low == written("0D", 3, 3))
+expect("1e30 x -10 divided back by +10", model.DIV, product_low.result, 0x10C, written(TOP + "D", 1),
+       c=product_high.result, use_c=True)
+product_high = model.execute(model.MULH, 0x2D, 0x3D)
+product_low = model.execute(model.MUL, 0x2D, 0x3D)
+check("-2 x -3, high half -0", product_high == written("0D", 0))
+check("-2 x -3, low half +6", product_low == written("6C", 2))
+expect("-2 x -3 divided back by +3", model.DIV, product_low.result, 0x3C, written("2C", 2),
+       c=product_high.result, use_c=True)
+
 # shift and round
 expect("left shift", model.SRP, 0x123C, 0, written("12300C", 2), shift=2)
 expect("round up", model.SRP, 0x125C, 0, written("13C", 2), shift=-1, round_digit=5)

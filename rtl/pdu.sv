@@ -247,6 +247,7 @@ module pdu #(
     .zero_b(zero_b),
     .store_issue(store_issue),
     .store_issue_tag(store_issue_tag),
+    .read_s_address(read_s_address),
     .read_s_data(read_s_data),
     .store_valid(store_valid),
     .store_tag(store_tag),

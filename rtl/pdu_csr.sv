@@ -35,24 +35,44 @@ module pdu_csr
     end
   end
 
-  // service side input registers
+  // service side port registers
+  logic request_port;
+  logic write_port;
+  logic [3:0] address_port;
+  logic [1:0] data_port;
+
+  always_ff @(posedge service_clk) begin
+    request_port <= csr_req;
+    write_port <= csr_write;
+    address_port <= csr_addr;
+    data_port <= csr_wdata[1:0];
+  end
+
+  // request and access fields
   logic request;
   logic access_write;
   logic [3:0] access_address;
-  logic [31:0] access_data;
+
+  // bit 1 is the next revision's CONTROL bit, which a metal change connects,
+  // so its flop is kept although nothing reads it in this revision
+  (* keep *) logic [1:0] access_data;
 
   always_ff @(posedge service_clk) begin
     if (service_rst) begin
       request <= 1'b0;
     end else begin
-      request <= csr_req;
+      request <= request_port;
     end
   end
 
+  // the access fields load only while no request is registered, so they stay
+  // still while the clk side may sample them, whatever the pins do in a reset
   always_ff @(posedge service_clk) begin
-    access_write <= csr_write;
-    access_address <= csr_addr;
-    access_data <= csr_wdata;
+    if (!request) begin
+      access_write <= write_port;
+      access_address <= address_port;
+      access_data <= data_port;
+    end
   end
 
   // clk side handshake, reset by the service reset alone

@@ -36,6 +36,7 @@ module pdu_operand (
 
   input  logic store_issue,
   input  logic [5:0] store_issue_tag,
+  input  logic [6:0] read_s_address,
   input  logic [127:0] read_s_data,
   output logic store_valid,
   output logic [5:0] store_tag,
@@ -148,6 +149,16 @@ module pdu_operand (
   assign invalid_c = invalid[2];
   assign zero_b = b_digits_zero;
 
+  // store bypass
+  // the store read captures its address at the edge that writes the result
+  // register into the macros, and the macro returns the old data, so that
+  // result is taken from the completion register instead
+  logic store_take_complete;
+
+  always_ff @(posedge clk) begin
+    store_take_complete <= result_write && result_dest == read_s_address;
+  end
+
   // store register
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -160,7 +171,7 @@ module pdu_operand (
   always_ff @(posedge clk) begin
     store_tag <= store_issue_tag;
     if (store_issue) begin
-      store_data <= read_s_data;
+      store_data <= store_take_complete ? complete_data : read_s_data;
     end
   end
 

@@ -24,6 +24,10 @@ module pdu_tb;
   localparam int LONG_LIMIT = 700;
   localparam int NEVER = 32'h3fff_ffff;
 
+  // acceptance to completion of a MUL or DIV whose unit is free
+  localparam int MUL_DUE = 25;
+  localparam int DIV_DUE = 70;
+
   typedef logic [127:0] word_t;
   typedef logic [255:0] wide_t;
 
@@ -180,6 +184,19 @@ module pdu_tb;
   outcome_t pend_expect [64];
   word_t pend_store_data [64];
   int done_edge [64];
+  int pend_due [64];
+
+  // last completion written back by the multiplier (0) and the divider (1)
+  int last_writeback [2];
+
+  // source rule, kept from the ports alone
+  bit rule_busy [64];
+  int rule_accept [64];
+  logic [3:0] rule_opcode [64];
+  logic [6:0] rule_source [64][3];
+  bit rule_reads [64][3];
+  bit break_source_rule = 1'b0;
+  bit ready_history [1024];
 
   // core reset tracking: 0 running, 1 rst_n seen low, 2 released and waiting for issue_ready
   int reset_phase = 1;
@@ -215,6 +232,7 @@ module pdu_tb;
   bit hold_is_set = 1'b0;
   bit hold_may_be_set = 1'b0;
   bit csr_holdoff_check = 1'b0;
+  int moving_pins_offset = -1;
 
   // statistics
   int accepted_count = 0;
@@ -427,7 +445,10 @@ module pdu_tb;
   endfunction
 
   function automatic void purge();
-    for (int tag = 0; tag < 64; tag++) pend_busy[tag] = 1'b0;
+    for (int tag = 0; tag < 64; tag++) begin
+      pend_busy[tag] = 1'b0;
+      rule_busy[tag] = 1'b0;
+    end
     for (int r = 0; r < 128; r++) begin
       reg_defined[r] = 1'b0;
       reg_writers[r] = 0;
@@ -438,7 +459,15 @@ module pdu_tb;
     for (int k = 0; k < 8; k++) recent_register[k] = -1;
     long_outstanding = 0;
     outstanding_count = 0;
+    last_writeback[0] = -1;
+    last_writeback[1] = -1;
     purged = 1'b1;
+  endfunction
+
+  function automatic string ready_hint();
+    if (moving_pins_offset < 0) return "";
+    return $sformatf({", so CONTROL.hold_issue was written by no completed request (core reset ended %0d clk",
+                      " edges into a service reset)"}, moving_pins_offset);
   endfunction
 
   function automatic void track_reset();
@@ -457,7 +486,7 @@ module pdu_tb;
     if (reset_phase == 2 && issue_ready && cycle < release_edge + 3)
       fail("issue_ready high less than three edges after rst_n was sampled high");
     if (reset_phase == 2 && !issue_ready && cycle >= release_edge + 3)
-      fail("issue_ready not high three edges after rst_n was sampled high");
+      fail({"issue_ready not high three edges after rst_n was sampled high", ready_hint()});
   endfunction
 
   function automatic void check_completion();
@@ -484,6 +513,19 @@ module pdu_tb;
                      latency));
     if (latency < 7)
       fail($sformatf("tag %0d opcode %0d completed after %0d cycles", tag, pend_opcode[tag], latency));
+
+    // a long write-back, or a queued operation that completes early, uses a slot in which issue_ready was low
+    if (latency != 7 && ready_history[(cycle - 7) % 1024])
+      fail($sformatf("tag %0d opcode %0d issued at %0d completed at %0d, but issue_ready was high at %0d", tag,
+                     pend_opcode[tag], pend_issue[tag], cycle, cycle - 7));
+
+    // with its unit free a long operation completes at its due edge, or one edge later when the other unit's
+    // result was ready at the same edge and took the write-back slot first
+    if (pend_due[tag] >= 0 && cycle != pend_due[tag] &&
+        !(cycle == pend_due[tag] + 1 && last_writeback[pend_opcode[tag] <= OP_MULH ? 1 : 0] == cycle - 1))
+      fail($sformatf("tag %0d opcode %0d accepted at %0d with its unit free completed at %0d, expected %0d", tag,
+                     pend_opcode[tag], pend_issue[tag], cycle, pend_due[tag]));
+    if (!expected.early) last_writeback[pend_opcode[tag] <= OP_MULH ? 0 : 1] = cycle;
     if ((pend_opcode[tag] == OP_ADD || pend_opcode[tag] == OP_SUB) && latency > add_latency_max)
       add_latency_max = latency;
     if (!expected.early && expected.write) begin
@@ -493,6 +535,7 @@ module pdu_tb;
     if (expected.status != ST_NONE && expected.status != ST_OVERFLOW) exception_count++;
     done_edge[tag] = cycle;
     completed_count++;
+    rule_busy[tag] = 1'b0;
     retire(tag);
   endfunction
 
@@ -515,6 +558,7 @@ module pdu_tb;
     end
     done_edge[tag] = cycle;
     stored_count++;
+    rule_busy[tag] = 1'b0;
     retire(tag);
   endfunction
 
@@ -538,12 +582,47 @@ module pdu_tb;
     if (reset_phase != 0) return;
     if (hold_is_set && issue_ready) fail("issue_ready high while CONTROL.hold_issue is set");
     if (!hold_may_be_set && long_quiet >= 3 && !issue_ready)
-      fail("issue_ready low with no long operation outstanding and hold_issue clear");
+      fail({"issue_ready low with no long operation outstanding and hold_issue clear", ready_hint()});
   endfunction
 
   function automatic bit rule_readable(input int r, input bit for_store);
     if (!reg_defined[r]) return 1'b0;
     return for_store ? reg_vis_store[r] <= cycle : reg_vis_operand[r] <= cycle;
+  endfunction
+
+  function automatic bit load_taken();
+    return load_valid && (reset_phase == 0 || (reset_phase == 2 && issue_ready));
+  endfunction
+
+  // the core never writes a source of an accepted operation before the operation completes, and never rewrites
+  // the register of a STORE accepted at t before t + 3. A queued long operation reads its sources only in its
+  // start slot, so the rule holds until its completion. Loads marked relaxed break it on purpose.
+  function automatic void source_write(input int r, input string writer);
+    for (int tag = 0; tag < 64; tag++) begin
+      if (!rule_busy[tag] || rule_accept[tag] >= cycle) continue;
+      if (rule_opcode[tag] == OP_STORE && cycle >= rule_accept[tag] + 3) continue;
+      for (int k = 0; k < 3; k++)
+        if (rule_reads[tag][k] && rule_source[tag][k] == r)
+          fail($sformatf("source rule: %s writes register %0d, a source of tag %0d (opcode %0d accepted at %0d)",
+                         writer, r, tag, rule_opcode[tag], rule_accept[tag]));
+    end
+  endfunction
+
+  function automatic void check_source_rule();
+    int tag;
+    if (load_taken() && !relaxed_load) source_write(load_dest, "a load");
+    if (!(issue_valid && issue_ready)) return;
+    if (issue_opcode <= OP_SRP) source_write(issue_dest, "an operation's destination");
+    tag = issue_tag;
+    rule_busy[tag] = 1'b1;
+    rule_accept[tag] = cycle;
+    rule_opcode[tag] = issue_opcode;
+    rule_source[tag][0] = issue_src_a;
+    rule_source[tag][1] = issue_src_b;
+    rule_source[tag][2] = issue_src_c;
+    rule_reads[tag][0] = issue_opcode <= OP_STORE;
+    rule_reads[tag][1] = decimal::reads_b(issue_opcode);
+    rule_reads[tag][2] = decimal::reads_c(issue_opcode, issue_use_c);
   endfunction
 
   function automatic void accept_load();
@@ -601,6 +680,7 @@ module pdu_tb;
     pend_store[tag] = opcode == OP_STORE;
     pend_probe[tag] = 1'b0;
     pend_exact[tag] = 1'b0;
+    pend_due[tag] = -1;
     pend_long_unit[tag] = 1'b0;
     pend_reserves_dest[tag] = 1'b0;
     for (int k = 0; k < 3; k++) begin
@@ -652,6 +732,8 @@ module pdu_tb;
       single_accepted++;
     end
     pend_exact[tag] = expected.early && !unit_busy;
+    if (decimal::long_opcode(opcode) && !expected.early && !unit_busy)
+      pend_due[tag] = cycle + (opcode <= OP_MULH ? MUL_DUE : DIV_DUE);
 
     if (opcode <= OP_SRP) begin
       if (reg_writers[issue_dest] != 0 || reg_readers[issue_dest] != 0 || (load_valid && load_dest == issue_dest))
@@ -669,7 +751,7 @@ module pdu_tb;
         reg_defined[issue_dest] = 1'b1;
         if (expected.early) begin
           reg_vis_operand[issue_dest] = cycle + 4;
-          reg_vis_store[issue_dest] = cycle + 5;
+          reg_vis_store[issue_dest] = cycle + 4;
           recent_register[recent_next] = issue_dest;
           recent_next = (recent_next + 1) % 8;
         end else begin
@@ -684,6 +766,7 @@ module pdu_tb;
     cycle = cycle + 1;
     if (cycle > cycle_limit) fail($sformatf("watchdog after %0d clk cycles", cycle_limit));
     track_reset();
+    ready_history[cycle % 1024] = issue_ready;
     if (power_on && cycle >= 8) power_on = 1'b0;
     if (!power_on) begin
       check_completion();
@@ -691,6 +774,7 @@ module pdu_tb;
       check_deadlines();
       check_ready();
     end
+    check_source_rule();
     accept_load();
     accept_issue();
     if (reset_phase == 1 && !purged && cycle >= reset_edge + RESET_TAKES - 1) purge();
@@ -1387,6 +1471,7 @@ module pdu_tb;
     static task run_directed();
       single_cycle_weights();
       fill_registers(24, 1'b0);
+      directed_queued_source();
       directed_load_bypass();
       directed_result_bypass();
       directed_long_bypass();
@@ -1394,8 +1479,184 @@ module pdu_tb;
       directed_special_values();
       directed_write_conflict();
       directed_outside_rules();
+      directed_store_bypass();
+      directed_product_signs();
       drain();
     endtask
+
+    // a queued DIV or REM whose divisor is rewritten at the edge that samples its completion, at the next edge,
+    // or by an ADD issued at that edge. The reference takes the operands at acceptance. +break_source_rule
+    // rewrites the divisor while the DIV waits, which the source rule must stop.
+    static task directed_queued_source();
+      int a;
+      int b;
+      int dividend;
+      int divisor;
+      int high;
+      int waiting;
+      int waited;
+      for (int variant = 0; variant < 3; variant++) begin
+        drain();
+        wait_long_quiet();
+        loaded_register(random_number(1'b0), a);
+        loaded_register(number_of_length(1 + random_below(30), random_sign()), b);
+        loaded_register(random_number(1'b0), dividend);
+        loaded_register(number_of_length(8 + random_below(20), random_sign()), divisor);
+        loaded_register(number_of_length(random_below(6), 4'hc), high);
+        wait_ready();
+        void'(put_op(OP_DIV, a, b, 0, 1'b0, fresh_register(), 6'd0, 4'd0));
+        next_edge();
+        waiting = put_op(variant == 1 ? OP_REM : OP_DIV, dividend, divisor, high, 1'b1, fresh_register(), 6'd0,
+                         4'd0);
+
+        // traffic until the completion of the waiting operation is sampled at the coming edge
+        waited = 0;
+        do begin
+          next_edge();
+          if (complete_valid && complete_tag == waiting && pend_busy[waiting]) break;
+          if (break_source_rule && waited == 12) plan_load(divisor, random_number(1'b0));
+          else random_decision(1'b0);
+          waited++;
+          if (waited > LONG_LIMIT) fail("queued DIV never completed");
+        end while (1'b1);
+        if (waited < 100)
+          fail($sformatf("the second DIV completed %0d edges after issue, so it did not wait", waited + 1));
+
+        case (variant)
+          0: plan_load(divisor, number_of_length(1 + random_below(30), random_sign()));
+          1: begin
+            if (issue_ready) void'(put_op(OP_ADD, a, b, 0, 1'b0, divisor, 6'd0, 4'd0));
+            else plan_load(divisor, number_of_length(1 + random_below(30), random_sign()));
+          end
+          default: begin
+            next_edge();
+            plan_load(divisor, number_of_length(1 + random_below(30), random_sign()));
+          end
+        endcase
+        drain();
+        store_of(divisor);
+        next_edge();
+        void'(put_op(OP_DIV, dividend, divisor, 0, 1'b0, fresh_register(), 6'd0, 4'd0));
+        drain();
+      end
+    endtask
+
+    // STOREs at distances 3, 4 and 5 from ADD, SRP and the write-back slot of MUL and DIV, with unrelated
+    // results in between in every other case. Distance 3 sends the previous value.
+    static task directed_store_bypass();
+      int a;
+      int b;
+      int produced;
+      int tag;
+      int issued;
+      int slot;
+      int distance;
+      logic [3:0] opcode;
+      word_t previous;
+      word_t result;
+      for (int kind = 0; kind < 4; kind++) begin
+        for (int mixed = 0; mixed < 2; mixed++) begin
+          drain();
+          wait_long_quiet();
+          opcode = kind == 0 ? OP_ADD : kind == 1 ? OP_SRP : kind == 2 ? OP_MUL : OP_DIV;
+          loaded_register(random_number(1'b0), a);
+          loaded_register(number_of_length(1 + random_below(kind == 3 ? 12 : 31), random_sign()), b);
+          loaded_register(random_number(1'b0), produced);
+          idle_edges(2);
+          previous = reg_value[produced];
+          wait_ready();
+          tag = put_op(opcode, a, b, 0, 1'b0, produced, 6'(random_below(7) - 3), 4'd5);
+          issued = cycle + 1;
+          slot = issued + (kind == 2 ? 18 : kind == 3 ? 63 : 0);
+          next_edge();
+          result = reg_value[produced];
+          while (cycle + 1 <= slot + 5) begin
+            distance = cycle + 1 - slot;
+            if (distance >= 3) begin
+              if (distance == 3 || kind >= 2) begin
+                override_operands = 1'b1;
+                override_value[0] = distance == 3 ? previous : result;
+              end
+              void'(put_store(produced));
+            end else if (mixed == 1 && issue_ready && distance != 0) begin
+              void'(put_op(OP_ADD, a, b, 0, 1'b0, fresh_register(), 6'd0, 4'd0));
+            end
+            next_edge();
+          end
+          wait_done(tag, issued);
+          if (kind >= 2 && done_edge[tag] != slot + 7)
+            fail($sformatf("opcode %0d issued at %0d completed at %0d, not at %0d as its STOREs assumed", opcode,
+                           issued, done_edge[tag], slot + 7));
+          store_of(produced);
+        end
+      end
+    endtask
+
+    // products divided back. The stated outcomes are typed in and the reference must agree with them.
+    static task directed_product_signs();
+      word_t a_values [2];
+      word_t b_values [2];
+      word_t divisors [2];
+      outcome_t low [2];
+      outcome_t high [2];
+      outcome_t quotient [2];
+      outcome_t remainder [2];
+      int registers [3];
+      int low_register;
+      int high_register;
+      a_values[0] = shifted_one(30, 1, 1'b0);
+      b_values[0] = small_number(10, 1'b1);
+      divisors[0] = small_number(10, 1'b0);
+      low[0] = {{124'h0, 4'hd}, 2'd3, ST_OVERFLOW, 2'b10};
+      high[0] = {{120'h0, 4'h1, 4'hd}, 2'd1, ST_NONE, 2'b10};
+      quotient[0] = {shifted_one(30, 1, 1'b1), 2'd1, ST_NONE, 2'b10};
+      remainder[0] = {{124'h0, 4'hd}, 2'd0, ST_NONE, 2'b10};
+
+      a_values[1] = small_number(2, 1'b1);
+      b_values[1] = small_number(3, 1'b1);
+      divisors[1] = small_number(3, 1'b0);
+      low[1] = {{120'h0, 4'h6, 4'hc}, 2'd2, ST_NONE, 2'b10};
+      high[1] = {{124'h0, 4'hd}, 2'd0, ST_NONE, 2'b10};
+      quotient[1] = {{120'h0, 4'h2, 4'hc}, 2'd2, ST_NONE, 2'b10};
+      remainder[1] = {{124'h0, 4'hc}, 2'd0, ST_NONE, 2'b10};
+      for (int pair = 0; pair < 2; pair++) begin
+        same_outcome(decimal::reference(OP_MUL, 1'b0, '0, '0, a_values[pair], b_values[pair], '0), low[pair], "MUL");
+        same_outcome(decimal::reference(OP_MULH, 1'b0, '0, '0, a_values[pair], b_values[pair], '0), high[pair],
+                     "MULH");
+        same_outcome(decimal::reference(OP_DIV, 1'b1, '0, '0, low[pair].data, divisors[pair], high[pair].data),
+                     quotient[pair], "DIV");
+        same_outcome(decimal::reference(OP_REM, 1'b1, '0, '0, low[pair].data, divisors[pair], high[pair].data),
+                     remainder[pair], "REM");
+
+        drain();
+        wait_long_quiet();
+        loaded_register(a_values[pair], registers[0]);
+        loaded_register(b_values[pair], registers[1]);
+        loaded_register(divisors[pair], registers[2]);
+        low_register = fresh_register();
+        wait_ready();
+        void'(put_op(OP_MUL, registers[0], registers[1], 0, 1'b0, low_register, 6'd0, 4'd0));
+        high_register = fresh_register();
+        wait_ready();
+        void'(put_op(OP_MULH, registers[0], registers[1], 0, 1'b0, high_register, 6'd0, 4'd0));
+        wait_long_quiet();
+        wait_ready();
+        void'(put_op(OP_DIV, low_register, registers[2], high_register, 1'b1, fresh_register(), 6'd0, 4'd0));
+        wait_ready();
+        void'(put_op(OP_REM, low_register, registers[2], high_register, 1'b1, fresh_register(), 6'd0, 4'd0));
+        store_of(low_register);
+        store_of(high_register);
+        wait_long_quiet();
+      end
+    endtask
+
+    static function void same_outcome(input outcome_t computed, input outcome_t stated, input string what);
+      if (computed.data !== stated.data || computed.cc !== stated.cc || computed.status !== stated.status ||
+          computed.write !== stated.write)
+        fail($sformatf({"bench reference disagrees with the specification for %s: data %h cc %0d status %0d,",
+                        " stated %h %0d %0d"}, what, computed.data, computed.cc, computed.status, stated.data,
+                       stated.cc, stated.status));
+    endfunction
 
     // loads on three edges in a row, with a reader or a STORE at the first, second or third
     static task directed_load_bypass();
@@ -1457,7 +1718,7 @@ module pdu_tb;
               1: void'(put_op(OP_SUB, second, produced, 0, 1'b0, other, 6'd0, 4'd0));
               2: void'(put_op(OP_DIV, dividend, divisor, produced, 1'b1, other, 6'd0, 4'd0));
               3: void'(put_op(OP_SRP, produced, second, 0, 1'b0, other, 6'(random_below(7) - 3), 4'd5));
-              default: if (distance >= 5) void'(put_store(produced));
+              default: void'(put_store(produced));
             endcase
             idle_edges(2);
           end
@@ -1583,7 +1844,8 @@ module pdu_tb;
       drain();
     endtask
 
-    // a load written at the edge of a result write, one edge before it and one edge after it
+    // a load written at the edge of a result write, one edge before it and one edge after it, and at the edge of
+    // the result write with a STORE of the register one edge before the load
     static task conflict_case(input int variant);
       int a;
       int b;
@@ -1595,10 +1857,19 @@ module pdu_tb;
       idle_edges(2);
       next_edge();
       void'(put_op(variant == 1 ? OP_SRP : OP_ADD, a, b, 0, 1'b0, dest, 6'd2, 4'd0));
-      idle_edges(variant == 2 ? 3 : variant == 3 ? 5 : 4);
+      if (variant == 4) begin
+        idle_edges(3);
+        next_edge();
+        void'(put_store(dest));
+      end else begin
+        idle_edges(variant == 2 ? 3 : variant == 3 ? 5 : 4);
+      end
       next_edge();
       conflict_register = dest;
       conflict_load_wins = variant != 2;
+
+      // the load rewrites the register of the STORE one edge after it, which the core never does
+      relaxed_load = variant == 4;
       plan_load(dest, random_number(1'b0));
       idle_edges(8);
       store_of(dest);
@@ -1610,9 +1881,9 @@ module pdu_tb;
     static task directed_write_conflict();
       drain();
       csr_expect(CSR_STATUS, 32'h0, 32'h1, "write_conflict before the conflict");
-      for (int variant = 0; variant < 4; variant++) begin
+      for (int variant = 0; variant < 5; variant++) begin
         conflict_case(variant);
-        if (variant < 2) begin
+        if (variant != 2 && variant != 3) begin
           csr_expect(CSR_STATUS, 32'h1, 32'h1, "write_conflict after a same-edge load and result");
           csr_set(CSR_STATUS, 32'h0);
           csr_expect(CSR_STATUS, 32'h1, 32'h1, "write_conflict after writing 0");
@@ -1639,9 +1910,8 @@ module pdu_tb;
         plan_load(source, random_number(1'b0));
         idle_edges(2);
       end
-      for (int distance = 1; distance <= 4; distance++) begin
+      for (int distance = 1; distance <= 3; distance++) begin
         for (int kind = 0; kind < 2; kind++) begin
-          if (kind == 0 && distance == 4) continue;
           drain();
           loaded_register(random_number(1'b0), source);
           loaded_register(random_number(1'b0), produced);
@@ -1731,6 +2001,8 @@ module pdu_tb;
         traffic_with_filler(30);
       end
       wait_long_quiet();
+      early_against_writeback();
+      multiply_after_queued_divide();
 
       // zero divisors, quotient overflow at and above the limit, and the largest quotient
       for (int k = 0; k < 2; k++) begin
@@ -1773,6 +2045,193 @@ module pdu_tb;
         wait_long_quiet();
       end
       drain();
+    endtask
+
+    // queued early completions against a long write-back. Sweep 0 runs a MUL beside a DIV or REM that waits
+    // for the divider, sweep 1 a DIV beside a MUL or MULH that waits for the multiplier.
+    static task early_against_writeback();
+      bit reached [2][41];
+      string offsets;
+      int offset;
+      int saved;
+      saved = issue_percent;
+      issue_percent = 100;
+      set_weights(500, 500, 0, 0, 0, 0, 0, 0, 0, 0);
+      for (int sweep = 0; sweep < 2; sweep++) begin
+        for (int k = 0; k < 41; k++) reached[sweep][k] = 1'b0;
+        for (int variant = 0; variant < 3; variant++) begin
+          for (int delta = -8; delta <= 8; delta++) begin
+            early_case(sweep, variant, delta, offset);
+            if (offset >= -20 && offset <= 20) reached[sweep][offset + 20] = 1'b1;
+          end
+        end
+        offsets = "";
+        for (int k = 0; k < 41; k++) if (reached[sweep][k]) offsets = {offsets, $sformatf(" %0d", k - 20)};
+        $display("early completions against the %s write-back, start slot offsets reached:%s",
+                 sweep == 0 ? "MUL" : "DIV", offsets);
+        for (int k = -6; k <= 6; k++)
+          if (k != 0 && !reached[sweep][k + 20])
+            fail($sformatf("no queued early completion started %0d edges from the %s write-back", k,
+                           sweep == 0 ? "MUL" : "DIV"));
+      end
+      issue_percent = saved;
+      single_cycle_weights();
+    endtask
+
+    // variants 0 and 1 queue the early operation behind a running unit, one or two edges after the operation
+    // that holds it, and variant 2 behind a valid operation that waits for the same unit
+    static task early_case(input int sweep, input int variant, input int delta, output int offset);
+      logic [3:0] codes [4];
+      int targets [4];
+      int tags [4];
+      int issued [4];
+      int finished [4];
+      int count;
+      int early;
+      int running;
+      int first;
+      int placed;
+      int waited;
+      int operands [3];
+      word_t values [3];
+      int kind;
+      logic [3:0] early_code;
+      bit use_c;
+      bit all_done;
+
+      wait_long_quiet();
+      kind = (delta + 8 + variant) % 4;
+      values[0] = random_number(1'b0);
+      values[1] = number_of_length(1 + random_below(12), random_sign());
+      values[2] = number_of_length(random_below(3), random_sign());
+      use_c = 1'b0;
+      if (sweep == 0) begin
+        early_code = kind % 2 == 1 ? OP_REM : OP_DIV;
+        use_c = kind != 0;
+        case (kind)
+          0, 1: values[1][127:4] = '0;
+          2: values[2] = spoil(values[2]);
+          default: begin
+            values[0] = spoil(values[0]);
+            values[1][127:4] = '0;
+          end
+        endcase
+      end else begin
+        early_code = kind % 2 == 1 ? OP_MULH : OP_MUL;
+        values[kind % 2] = spoil(values[kind % 2]);
+      end
+      for (int k = 0; k < 3; k++) begin
+        next_edge();
+        operands[k] = fresh_register();
+        plan_load(operands[k], values[k]);
+      end
+      next_edge();
+
+      // traffic keeps off the early operation's registers until it is issued
+      for (int k = 0; k < 3; k++) reg_readers[operands[k]]++;
+
+      // targets in edges after the first operation, so that the early start slot lands delta edges after the
+      // running unit's write-back slot when nothing slips
+      codes[0] = OP_DIV;
+      targets[0] = 0;
+      if (sweep == 0) begin
+        codes[1] = OP_DIV;
+        targets[1] = 1;
+        early = variant == 2 ? 2 : 1;
+        codes[early] = early_code;
+        targets[early] = variant == 0 ? 1 : 2;
+        running = early + 1;
+        codes[running] = OP_MUL;
+        targets[running] = (variant == 2 ? 128 : 64) - 18 - delta;
+      end else begin
+        running = 0;
+        first = 63 + delta - (variant == 2 ? 38 : 19);
+        codes[1] = OP_MUL;
+        targets[1] = first;
+        codes[2] = OP_MUL;
+        targets[2] = first + 1;
+        early = variant == 2 ? 3 : 2;
+        codes[early] = early_code;
+        targets[early] = first + (variant == 0 ? 1 : 2);
+      end
+      count = sweep == 0 ? running + 1 : early + 1;
+
+      placed = 0;
+      first = cycle + 1;
+      waited = 0;
+      for (int k = 0; k < 4; k++) finished[k] = -1;
+      forever begin
+        all_done = placed == count;
+        for (int k = 0; k < placed; k++) begin
+          if (finished[k] < 0 && !(pend_busy[tags[k]] && pend_issue[tags[k]] == issued[k]))
+            finished[k] = done_edge[tags[k]];
+          if (finished[k] < 0) all_done = 1'b0;
+        end
+        if (all_done) break;
+        if (placed < count && cycle + 1 >= first + targets[placed] && issue_ready) begin
+          if (placed == early) begin
+            for (int k = 0; k < 3; k++) reg_readers[operands[k]]--;
+            tags[placed] = put_op(codes[placed], operands[0], operands[1], operands[2], use_c, fresh_register(), 6'd0,
+                                  4'd0);
+          end else begin
+            tags[placed] = put_picked(codes[placed], codes[placed] == OP_DIV ? 2 : 1);
+          end
+          issued[placed] = cycle + 1;
+          placed++;
+        end else begin
+          random_decision(1'b0);
+        end
+        next_edge();
+        waited++;
+        if (waited > 1000) fail("early completion case never finished");
+      end
+
+      if (finished[early] - issued[early] == 7)
+        fail($sformatf("opcode %0d issued at %0d completed after 7 edges, so it never waited in the queue",
+                       codes[early], issued[early]));
+      offset = finished[early] - finished[running];
+    endtask
+
+    // a divide accepted one to three edges before the write-back slot of the divide ahead of it, so that it
+    // waits, then a multiply at the first or second ready edge after it, while the waiting divide starts. The
+    // last round has a multiply whose result is ready at the same edge as the first divide's, and a divide
+    // waiting behind both.
+    static task multiply_after_queued_divide();
+      int first;
+      int second;
+      int multiply;
+      for (int round = 0; round < 7; round++) begin
+        wait_long_quiet();
+        wait_ready();
+        void'(put_picked(OP_DIV, 2));
+        first = cycle + 1;
+        if (round == 6) begin
+          filler_until(first + DIV_DUE - MUL_DUE);
+          void'(put_picked(OP_MUL, 1));
+          multiply = cycle + 1;
+          wait_ready();
+          void'(put_picked(OP_DIV, 2));
+          second = cycle + 1;
+        end else begin
+          filler_until(first + 61 + round / 2);
+          while (!issue_ready) next_edge();
+          void'(put_picked(OP_DIV, 2));
+          second = cycle + 1;
+          for (int k = 0; k <= round % 2; k++) wait_ready();
+          void'(put_picked(OP_MUL, 1));
+          multiply = cycle + 1;
+        end
+        $display("divides accepted at %0d and %0d, multiply at %0d", first, second, multiply);
+        traffic_with_filler(40);
+      end
+      wait_long_quiet();
+    endtask
+
+    static task filler_until(input int target);
+      while (cycle + 1 < target) begin
+        next_edge();
+        if (cycle + 1 < target) random_decision(1'b0);
+      end
     endtask
 
     static task measure_latency(input logic [3:0] opcode, output int latency);
@@ -2136,6 +2595,114 @@ module pdu_tb;
       csr_expect(CSR_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after both resets");
     endtask
 
+    // register port across core resets, with service resets and moving pins
+    static task run_reset_port();
+      int before_ack;
+      bit reset_first;
+      single_cycle_weights();
+      fill_registers(16, 1'b0);
+      before_ack = 0;
+      for (int edges = 10; edges <= 24; edges++) begin
+        for (int status = 0; status < 2; status++) begin
+          read_across_reset(status == 1, edges, reset_first);
+          if (reset_first) before_ack++;
+        end
+      end
+      $display("reads across a core reset: %0d of 30 with the reset asserted before csr_ack rose", before_ack);
+      if (before_ack < 16) fail("too few core resets fell between the read access and csr_ack");
+      for (int offset = 0; offset < 48; offset++) moving_pins_reset(offset);
+      traffic(200);
+      drain();
+    endtask
+
+    // a read of CONTROL or STATUS, each holding a nonzero value, with a core reset asserted a few clk edges
+    // after the service edge that registers the request. The clk side has done the read by then, so csr_rdata
+    // must give the value before the reset.
+    static task read_across_reset(input bit status, input int edges, output bit reset_first);
+      logic [3:0] address;
+      logic [31:0] expected;
+      logic [31:0] value;
+      drain();
+      if (status) begin
+        conflict_case(0);
+        address = CSR_STATUS;
+        expected = 32'h3;
+      end else begin
+        csr_set(CSR_CONTROL, 32'h1);
+        address = CSR_CONTROL;
+        expected = 32'h1;
+      end
+      csr_expect(address, expected, 32'hffff_ffff, "register before a read across a core reset");
+      @(negedge service_clk);
+      csr_start(1'b0, address, '0);
+      @(posedge service_clk);
+      fork
+        begin
+          idle_edges(edges);
+          reset_first = !csr_ack;
+          rst_n = 1'b0;
+          idle_edges(8);
+          rst_n = 1'b1;
+          wait_running();
+        end
+        begin
+          csr_wait_ack(value);
+          csr_release();
+        end
+      join
+      if (value !== expected)
+        fail($sformatf("read of register %0h gave %h with a core reset %0d clk edges after its request, expected %h",
+                       address, value, edges, expected));
+      csr_expect(CSR_CONTROL, 32'h0, 32'hffff_ffff, "CONTROL after a core reset during a read");
+      csr_expect(CSR_STATUS, 32'h2, 32'hffff_ffff, "STATUS after a core reset during a read");
+    endtask
+
+    // a request raised during a core reset and dropped by a service reset, during which the other pins move
+    // at every service_clk cycle with csr_req low. Nothing may be written and csr_ack must stay low.
+    static task moving_pins_reset(input int offset);
+      int kind;
+      drain();
+      kind = offset % 3;
+      next_edge();
+      rst_n = 1'b0;
+      idle_edges(RESET_TAKES + 2);
+      csr_holdoff_check = 1'b1;
+      @(negedge service_clk);
+      csr_start(kind == 1, kind == 2 ? CSR_STATUS : CSR_CONTROL, 32'h0);
+      repeat (2) @(negedge service_clk);
+      csr_holdoff_check = 1'b0;
+      moving_pins_offset = offset;
+      fork
+        begin
+          service_rst_n = 1'b0;
+          csr_req = 1'b0;
+          csr_phase = 0;
+          service_quiet_until = service_cycle + 5;
+          for (int cycle_count = 0; cycle_count < 16; cycle_count++) begin
+            csr_write = cycle_count % 4 != 3;
+            csr_addr = cycle_count % 3 == 2 ? CSR_STATUS : CSR_CONTROL;
+            csr_wdata = random_word() | 32'h1;
+            if (cycle_count == 5) service_rst_n = 1'b1;
+            @(negedge service_clk);
+          end
+          csr_write = 1'b0;
+          csr_addr = CSR_STATUS;
+          csr_wdata = '0;
+        end
+        begin
+          idle_edges(offset);
+          rst_n = 1'b1;
+          wait_running();
+        end
+      join
+      idle_edges(40);
+      csr_expect(CSR_CONTROL, 32'h0, 32'hffff_ffff,
+                 $sformatf("CONTROL after a core reset ended %0d clk edges into a service reset", offset));
+      csr_expect(CSR_STATUS, 32'h2, 32'hffff_ffff,
+                 $sformatf("STATUS after a core reset ended %0d clk edges into a service reset", offset));
+      moving_pins_offset = -1;
+    endtask
+
     // register port
     static task run_csr();
       int tag;
@@ -2231,10 +2798,10 @@ module pdu_tb;
       if (csr_job_pending) begin
         driver::csr_start(csr_job_write, csr_job_address, csr_job_data);
         driver::csr_wait_ack(csr_job_result);
-        if (csr_edges < 5 || csr_edges > 6)
+        if (csr_edges < 6 || csr_edges > 7)
           fail($sformatf("csr_ack rose %0d service_clk edges after the request", csr_edges));
         driver::csr_release();
-        if (csr_edges < 5 || csr_edges > 6)
+        if (csr_edges < 6 || csr_edges > 7)
           fail($sformatf("csr_ack fell %0d service_clk edges after the request", csr_edges));
         csr_job_pending = 1'b0;
       end
@@ -2263,11 +2830,20 @@ module pdu_tb;
       pend_expect[tag] = '0;
       pend_store_data[tag] = '0;
       done_edge[tag] = 0;
+      pend_due[tag] = -1;
+      rule_busy[tag] = 1'b0;
+      rule_accept[tag] = 0;
+      rule_opcode[tag] = '0;
       for (int k = 0; k < 3; k++) begin
         pend_source[tag][k] = '0;
         pend_reads[tag][k] = 1'b0;
+        rule_source[tag][k] = '0;
+        rule_reads[tag][k] = 1'b0;
       end
     end
+    for (int k = 0; k < 1024; k++) ready_history[k] = 1'b0;
+    last_writeback[0] = -1;
+    last_writeback[1] = -1;
     for (int k = 0; k < 8; k++) recent_register[k] = -1;
     for (int k = 0; k < 3; k++) override_value[k] = '0;
     for (int op = 0; op < 16; op++) weight[op] = 0;
@@ -2275,10 +2851,12 @@ module pdu_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0667;
+    break_source_rule = $test$plusargs("break_source_rule");
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'hbf58_476d_1ce4_e5b9);
     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 64'd31 + 64'(test_name[i]);
     if (random_state == 0) random_state = 64'h1;
-    cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 : 12000;
+    cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 :
+                  test_name inside {"longops", "reset_port"} ? 40000 : 12000;
 
     driver::start_clocks();
     driver::power_on_reset();
@@ -2291,6 +2869,7 @@ module pdu_tb;
       "reset_core": driver::run_reset_core();
       "reset_service": driver::run_reset_service();
       "csr": driver::run_csr();
+      "reset_port": driver::run_reset_port();
       "exceptions": driver::run_exceptions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
