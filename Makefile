@@ -16,14 +16,15 @@ ORFS_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) RTL_DIR=$(RTL_DIR
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 RTL_FILES = $(RTL_DIR)/pdu_pkg.sv $(filter-out $(RTL_DIR)/pdu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
-SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc flow/scan_replace.tcl
+SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc flow/scan_replace.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc
+CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc
 ROUTE_INPUTS = flow/route.mk
+ECO_INPUTS = flow/route_eco.tcl
 FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
-.PHONY: congestion-map density-map check model synth floorplan place check-place check-floorplan check-floorplan-bad early image ci-flow \
+.PHONY: congestion-map density-map check model synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early image ci-flow \
 	clean-flow FORCE
 .DELETE_ON_ERROR:
 
@@ -66,6 +67,9 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
 
+$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
+	$(call stamp,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb)
+
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS) $(RESULTS)/5_route.odb)
 
@@ -98,8 +102,13 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell
+
+# repair on the extracted parasitics of the routed design, then incremental
+# routing of what it changed
+$(RESULTS)/5_route.odb: $(STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(ORFS) clean_finish
@@ -110,11 +119,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # checks
 check-place: $(RESULTS)/3_place.odb
-cts: $(RESULTS)/4_cts.odb
-route: $(RESULTS)/5_route.odb
-final: $(RESULTS)/6_final.odb
-gds: $(RESULTS)/6_final.gds
 	$(ORFS) run RUN_SCRIPT=flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
+
+# the checks must fail on constraints that name a port the design lacks
+check-place-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(OWN_CHECKS)
+	! $(ORFS) run RUN_SCRIPT=flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks_bad \
+		SDC_FILE=tests/cases/place_bad/unmatched.sdc > $(OWN_CHECKS)/place_checks_bad.log 2>&1
+	grep '^FAIL constraint matches nothing' $(OWN_CHECKS)/place_checks_bad.log
 
 check-floorplan: $(RESULTS)/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
@@ -147,7 +159,7 @@ density-map: $(RESULTS)/3_place.odb
 OWN_CHECKS = build/own_checks
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 
-.PHONY: scan-shift-sim scan-shift-sim-bad four-state-sim four-state-sim-bad
+.PHONY: scan-shift-sim scan-shift-sim-bad four-state-sim four-state-sim-bad bench-rule-bad
 
 scan-shift-sim: $(SCAN_ODB)
 	python3 scripts/scan_shift_sim.py --odb $(SCAN_ODB) --work $(OWN_CHECKS)/scan_shift
@@ -177,6 +189,99 @@ four-state-sim-bad:
 		--work $(OWN_CHECKS)/four_state_bad > $(OWN_CHECKS)/four_state_bad_rtl/check.log
 	cat $(OWN_CHECKS)/four_state_bad_rtl/check.log
 	grep -q '^UNKNOWN issue_ready' $(OWN_CHECKS)/four_state_bad_rtl/check.log
+
+# final layout: utilization, keep-out, SLVT share, spares and clock arrival
+LAYOUT_ODB ?= $(RESULTS)/6_final.odb
+LAYOUT_SPEF ?= $(LAYOUT_ODB:.odb=.spef)
+LAYOUT_FLOORPLAN ?= $(WORK)/floorplan.mk
+LAYOUT_CHECK = openroad -python -exit -threads 4 scripts/check_layout.py --floorplan $(LAYOUT_FLOORPLAN)
+CLOCK_CHECK = openroad -exit -threads 4 scripts/clock_arrival.tcl
+MUTATE = openroad -python -exit tests/cases/layout_bad/mutate.py --odb $(LAYOUT_ODB) --floorplan $(LAYOUT_FLOORPLAN)
+
+.PHONY: check-layout check-layout-bad clock-arrival clock-arrival-bad
+
+check-layout: $(LAYOUT_ODB)
+	mkdir -p $(OWN_CHECKS)/layout
+	$(LAYOUT_CHECK) --odb $(LAYOUT_ODB) > $(OWN_CHECKS)/layout/check.log; \
+		status=$$?; grep -v '^\[' $(OWN_CHECKS)/layout/check.log; exit $$status
+
+# a case counts only with a finding that the unchanged database lacks, so
+# that a fault already there can't stand in for the one that was made
+check-layout-bad: $(LAYOUT_ODB)
+	rm -rf $(OWN_CHECKS)/layout_bad
+	mkdir -p $(OWN_CHECKS)/layout_bad
+	$(LAYOUT_CHECK) --odb $(LAYOUT_ODB) > $(OWN_CHECKS)/layout_bad/base.log || true
+	grep -q '^layout check' $(OWN_CHECKS)/layout_bad/base.log
+	while read -r case pattern; do \
+		$(MUTATE) --case $$case --output $(OWN_CHECKS)/layout_bad/$$case.odb > $(OWN_CHECKS)/layout_bad/$$case.mutate.log \
+			|| exit 1; \
+		! $(LAYOUT_CHECK) --odb $(OWN_CHECKS)/layout_bad/$$case.odb > $(OWN_CHECKS)/layout_bad/$$case.log || exit 1; \
+		rm $(OWN_CHECKS)/layout_bad/$$case.odb; \
+		grep -E "$$pattern" $(OWN_CHECKS)/layout_bad/$$case.log | sed "s/^/$$case: /" | grep . || exit 1; \
+		! grep -qE "$$pattern" $(OWN_CHECKS)/layout_bad/base.log || { echo "$$case: the unchanged database fails alike"; exit 1; }; \
+	done < tests/cases/layout_bad/cases.txt
+
+clock-arrival: $(LAYOUT_ODB) $(LAYOUT_SPEF)
+	mkdir -p $(OWN_CHECKS)/clock_arrival
+	CLOCK_ODB=$(LAYOUT_ODB) CLOCK_SPEF=$(LAYOUT_SPEF) $(CLOCK_CHECK) > $(OWN_CHECKS)/clock_arrival/check.log; \
+		status=$$?; grep -v '^\[' $(OWN_CHECKS)/clock_arrival/check.log; exit $$status
+
+# the tree of the unchanged database may fail the macro lead already, so the
+# bad macro pin must lead by too much, which no tree does by itself
+clock-arrival-bad: $(LAYOUT_ODB) $(LAYOUT_SPEF)
+	rm -rf $(OWN_CHECKS)/clock_bad
+	mkdir -p $(OWN_CHECKS)/clock_bad
+	CLOCK_ODB=$(LAYOUT_ODB) CLOCK_SPEF=$(LAYOUT_SPEF) $(CLOCK_CHECK) > $(OWN_CHECKS)/clock_bad/base.log || true
+	grep -q '^clock arrival check' $(OWN_CHECKS)/clock_bad/base.log
+	$(MUTATE) --case clock --output $(OWN_CHECKS)/clock_bad/clock.odb > $(OWN_CHECKS)/clock_bad/mutate.log
+	! CLOCK_ODB=$(OWN_CHECKS)/clock_bad/clock.odb CLOCK_SPEF=$(LAYOUT_SPEF) $(CLOCK_CHECK) > $(OWN_CHECKS)/clock_bad/check.log
+	rm $(OWN_CHECKS)/clock_bad/clock.odb
+	grep -E '^FAIL slow issue skew .* latest u_issue\.port_opcode' $(OWN_CHECKS)/clock_bad/check.log
+	grep -E '^FAIL slow u_rf\.b_r_l\.u_macro/wclk .* more than' $(OWN_CHECKS)/clock_bad/check.log
+	! grep -E '^FAIL slow issue skew|^FAIL slow u_rf\.b_r_l\.u_macro/wclk .* more than' $(OWN_CHECKS)/clock_bad/base.log
+
+# the bench's source rule must stop the directed case that rewrites the divisor of a waiting DIV. A failing
+# run still exits with status 0, so its log decides.
+BENCH_RULE_BAD = $(OWN_CHECKS)/bench_rule_bad
+
+bench-rule-bad:
+	rm -rf $(BENCH_RULE_BAD)
+	mkdir -p $(BENCH_RULE_BAD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pdu_tb -j 4 \
+		--Mdir $(BENCH_RULE_BAD)/obj -o bench $(RTL_FILES) sim/fakeregfile_128x64.sv tb/pdu_tb.sv \
+		> $(BENCH_RULE_BAD)/build.log
+	-$(BENCH_RULE_BAD)/obj/bench +test=directed +break_source_rule +period_ns=1.0667 > $(BENCH_RULE_BAD)/run.log 2>&1
+	cat $(BENCH_RULE_BAD)/run.log
+	grep -q '^BENCH FAIL: source rule: a load writes register' $(BENCH_RULE_BAD)/run.log
+	! grep -q '^BENCH PASS' $(BENCH_RULE_BAD)/run.log
+
+# sign-off
+# every stage to GDS, the whole command, then the own checks on the final
+# layout. an own check that fails is open when signoff/pending lists its key,
+# and fails the target otherwise.
+FINAL_CHECKS = scan-shift-sim four-state-sim check-layout clock-arrival
+
+.PHONY: signoff final-checks
+signoff: gds
+	@mkdir -p build
+	signoff run signoff/pdu.toml -j 8 > build/signoff_run.log 2>&1; verdict=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_run.log; \
+		$(MAKE) --no-print-directory final-checks; checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
+
+final-checks:
+	@status=0; \
+	for check in $(FINAL_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb > build/$$check.log 2>&1; then \
+			echo "PASS  $$check"; \
+		elif grep -q "^$$check " signoff/pending; then \
+			echo "OPEN  $$check, listed in signoff/pending (log in build/$$check.log)"; \
+		else \
+			echo "FAIL  $$check (log in build/$$check.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # relative routing demand of a global route of the placed design
 # (doc/pdu_congestion.png was made by it)

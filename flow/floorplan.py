@@ -8,7 +8,9 @@ import sys
 MACRO = "fakeregfile_128x64"
 MACRO_COUNT = 16
 UTILIZATION = 0.51
-GROWTH = 1.20
+# cell area after global routing over the synthesized area, measured in run
+# r04: scan flops, taps, spares, the clock tree, hold buffers and repair
+GROWTH = 1.14
 ASPECT = 1.5
 KEEPOUT_SIZE = 15.0
 KEEPOUT_CENTRE = (0.40, 0.55)
@@ -46,12 +48,10 @@ def snap(value, grid, direction=math.floor):
     return round(direction(round(value / grid, 6)) * grid, 4)
 
 
-def arrange(die_height, macro_width, core_area):
+def arrange(die_height, macro_width):
     die_width = round(ASPECT * die_height, 4)
     die_height = round(die_height, 4)
     core = (CORE_MARGIN, CORE_MARGIN, round(die_width - CORE_MARGIN, 4), round(die_height - CORE_MARGIN, 4))
-    if (core[2] - core[0]) * (core[3] - core[1]) < core_area:
-        return None
 
     centre_x = KEEPOUT_CENTRE[0] * die_width
     centre_y = KEEPOUT_CENTRE[1] * die_height
@@ -88,14 +88,20 @@ def main():
     planned_area = cell_area * GROWTH + MACRO_COUNT * macro_width * macro_height
     core_area = planned_area / UTILIZATION + KEEPOUT_SIZE ** 2
 
-    # smallest 3:2 die whose core holds the planned area and the macro columns
-    steps = 1
-    while True:
-        layout = arrange(steps * DIE_STEP, macro_width, core_area)
-        if layout:
-            break
-        steps += 1
-    die_width, die_height, core, keepout, columns, west_end = layout
+    # the 3:2 die on the height step whose utilization comes nearest the
+    # target, among those that hold the macro columns. one step moves the
+    # utilization by about 1.7 points, so the result lies within 0.9 of it.
+    def distance(layout):
+        core = layout[2]
+        free = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2
+        return abs(planned_area / free - UTILIZATION)
+
+    first = math.floor(math.sqrt(core_area / ASPECT) / DIE_STEP)
+    layouts = [arrange(steps * DIE_STEP, macro_width) for steps in range(first - 2, first + 4)]
+    layouts = [layout for layout in layouts if layout]
+    if not layouts:
+        sys.exit("floorplan: no die near the planned area holds the macro columns")
+    die_width, die_height, core, keepout, columns, west_end = min(layouts, key=distance)
 
     macro_area = MACRO_COUNT * macro_width * macro_height
     free_area = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2

@@ -68,33 +68,5 @@ set_output_delay {*}$service_arrival -min 0 [get_ports {scan_out[7]}]
 set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
 set_input_delay {*}$service_arrival 0 [get_ports service_rst_n]
 
-# the port resets are asynchronous and feed only their two-stage synchronizers
-set core_reset_stage [get_pins {u_core_reset_sync.first_stage$*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to $core_reset_stage
-set_false_path -hold -from [get_ports rst_n] -to $core_reset_stage
-set service_reset_stages [get_pins {u_service_reset_sync.first_stage$*/D u_service_reset_clk_sync.first_stage$*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports service_rst_n] -to $service_reset_stages
-set_false_path -hold -from [get_ports service_rst_n] -to $service_reset_stages
-
-# register port crossings
-# the request enters clk through a two-stage synchronizer
-set request [get_cells {u_csr.request$*}]
-set request_stage [get_pins {u_csr.u_request_sync.first_stage$*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $request -to $request_stage
-set_false_path -hold -from $request -to $request_stage
-
-# write, address and data are held while the synchronized request is high
-set access_fields [get_cells {u_csr.access_write$* u_csr.access_address* u_csr.access_data*}]
-set_max_delay 1000 -ignore_clock_latency -from $access_fields -to [get_clocks clk]
-set_false_path -hold -from $access_fields -to [get_clocks clk]
-
-# the acknowledge returns to service_clk through a two-stage synchronizer
-set acknowledge [get_cells {u_csr.acknowledge$*}]
-set acknowledge_stage [get_pins {u_csr.u_acknowledge_sync.first_stage$*/D}]
-set_max_delay 1000 -ignore_clock_latency -from $acknowledge -to $acknowledge_stage
-set_false_path -hold -from $acknowledge -to $acknowledge_stage
-
-# read data is held while the synchronized acknowledge loads csr_rdata
-set read_hold [get_cells u_csr.read_hold*]
-set_max_delay 1000 -ignore_clock_latency -from $read_hold -to [get_clocks service_clk]
-set_false_path -hold -from $read_hold -to [get_clocks service_clk]
+# reset and register port crossings
+source flow/pdu_crossings.sdc

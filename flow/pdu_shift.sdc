@@ -41,3 +41,9 @@ set_input_delay {*}$service_arrival -max 4000 $service_inputs
 set_input_delay {*}$service_arrival -min 0 $service_inputs
 set_output_delay {*}$service_arrival -max 4000 $service_outputs
 set_output_delay {*}$service_arrival -min 0 $service_outputs
+
+# reset and register port crossings
+# the crossings are timed as in functional mode, because the two clock ports
+# carry one tester clock here but the paths still end on synchronizers and
+# on registers that the synchronized request qualifies
+source flow/pdu_crossings.sdc

@@ -1,0 +1,90 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# parasitics of the routed wires
+# the extraction is read again for each corner, because one read without a
+# corner leaves the fast corner's hold a few ps off
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
+write_spef $spef
+file delete $::env(DESIGN_NAME).totCap
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# pin positions of every net, to find the wires that the repair invalidates
+proc pdu_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]
+  }
+  return [lsort $pins]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" || [$net getSigType] eq "CLOCK"} {
+    dict set pins_before [$net getName] [pdu_net_pins $net]
+  }
+}
+
+# repair on the extracted parasitics
+# routing turned the global route's estimate of the long select nets of the
+# divider and multiplier into up to 60 ps more delay, so the last setup and
+# hold misses are repaired here, where the wires are known
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# wires of nets whose pins changed or moved are routed again
+set kept {}
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $pins_before $name]} {
+    incr rerouted
+    continue
+  }
+  if {[dict get $pins_before $name] ne [pdu_net_pins $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  } else {
+    lappend kept $net
+  }
+}
+utl::info FLW 720 "$rerouted nets are new or have changed pins and are routed again"
+global_route -end_incremental
+
+# the routed database keeps every net's guides, and the detailed router
+# routes every net that has guides, over its old wires. only the nets to be
+# routed again keep theirs.
+foreach net $kept {
+  $net clearGuides
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+if {![design_is_routed]} {
+  error "design has unrouted nets after the ECO"
+}
+report_design_area
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
