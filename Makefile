@@ -21,7 +21,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorpla
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/route_eco.tcl
+ECO_INPUTS = flow/route_extract.tcl flow/route_eco.tcl
 FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
 .PHONY: congestion-map density-map check model synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early image ci-flow \
@@ -108,6 +108,7 @@ $(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
 # repair on the extracted parasitics of the routed design, then incremental
 # routing of what it changed
 $(RESULTS)/5_route.odb: $(STAMPS)/eco
+	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
 	$(ORFS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final

@@ -578,18 +578,23 @@ less the keep-out. The first estimate is built up as follows.
      - plus the 15 x 15 um keep-out
      - 24,127
 
-The die is a 3:2 rectangle with a 1.08 um margin (four rows) between die and core on every side. With the die
-height on a 0.54 um step, so that both core rows (0.27 um) and sites (0.054 um) fit, the size nearest to 51% is a
-die of 192.78 x 128.52 um and a core of 190.62 x 126.36 um (468 rows of 3,530 sites). Its core area less the
-keep-out is 23,862 um\ :sup:`2`, which puts the estimate at 51.1%. The die size is fixed at RTL freeze from the
-measured cell area, and utilization is measured on the final layout. All coordinates below are die coordinates in
-um.
+The die is a 3:2 rectangle with a 2.16 um margin between die and core on every side, and its height is a multiple
+of 2.16 um, so that both core edges lie on the row grid (0.27 um) and on the M4 tracks (0.048 um) and the macros'
+pins meet the tracks at either edge. One step of height moves the utilization by about 1.7 points, so
+``flow/floorplan.py`` takes the step that comes nearest 51%.
+
+At RTL freeze the die was fixed from measured area. Synthesis gives 6,704.8 um\ :sup:`2` of cells without macros.
+From synthesis to global route the cell area grew by a factor of 1.14 (scan flops, taps, spares, the clock tree, hold
+buffers and repair, run r04), which plans 7,643 um\ :sup:`2` of standard cells and 12,138 um\ :sup:`2` with the
+macros. The nearest die is 194.4 x 129.6 um, with a core of 190.08 x 125.28 um whose area less the keep-out is
+23,588 um\ :sup:`2`, a planned utilization of 51.5%. Utilization is measured on the final layout. All coordinates
+below are die coordinates in um.
 
 Keep-out
 ~~~~~~~~
 
 The keep-out holds the core's thermal and process monitor. It is 15 x 15 um, centred at 40% of the die width and
-55% of its height, that is at (77.11, 70.69), and covers x 69.61 to 84.61 and y 63.19 to 78.19. It holds no cell and
+55% of its height, that is at (77.76, 71.28), and covers x 70.26 to 85.26 and y 63.78 to 78.78. It holds no cell and
 no shape on M1 to M4, supply rails included.
 
 Macros
@@ -597,10 +602,10 @@ Macros
 
 The macros stand upright (8.36 um wide, 33.6 um tall) in two rows flush with the core edges. The load bank L lies
 along the north edge (y 93.84 to 127.44), next to the load and store pins, and the result bank R along the south
-edge (y 1.08 to 34.68). The macros have their pins on their west side, so each read port forms one column of a
+edge (y 2.16 to 35.76). The macros have their pins on their west side, so each read port forms one column of a
 north pair and a south pair in which the two macros face each other across a 10 um channel. The west macro of a
-pair (half H) is mirrored as MY and the east macro (half L) is placed R0. The pairs stand 2.16 um apart, columns S
-and C lie west of the keep-out and A and B east of it, placed symmetrically about the keep-out's centre.
+pair (half H) is mirrored as MY and the east macro (half L) is placed R0. The pairs stand 4.6 um apart, columns S
+and C lie west of the keep-out and A and B east of it, each 10 um or more from it.
 
 .. list-table::
    :header-rows: 1
@@ -611,20 +616,20 @@ and C lie west of the keep-out and A and B east of it, placed symmetrically abou
      - L macros, R0, x
      - Instances
    * - S
-     - 1.08 to 9.44
-     - 19.44 to 27.80
+     - 2.16 to 10.52
+     - 20.52 to 28.88
      - ``s_l_h``, ``s_l_l`` north, ``s_r_h``, ``s_r_l`` south
    * - C
-     - 29.96 to 38.32
-     - 48.32 to 56.68
+     - 33.48 to 41.84
+     - 51.84 to 60.20
      - ``c_l_h``, ``c_l_l``, ``c_r_h``, ``c_r_l``
    * - A
-     - 97.54 to 105.90
-     - 115.90 to 124.26
+     - 95.36 to 103.72
+     - 113.72 to 122.08
      - ``a_l_h``, ``a_l_l``, ``a_r_h``, ``a_r_l``
    * - B
-     - 126.42 to 134.78
-     - 144.78 to 153.14
+     - 126.68 to 135.04
+     - 145.04 to 153.40
      - ``b_l_h``, ``b_l_l``, ``b_r_h``, ``b_r_l``
 
 The result bus runs from the east strip along the south row to the eight R macros and back to the three bypass
@@ -634,9 +639,9 @@ eight L macros.
 Regions
 ~~~~~~~
 
-Each column's live-value select and operand register sit in the middle band (y 34.68 to 93.84) between its two
-pairs. The densities below are estimates from the unit cell counts, and the placed density map decides the final
-split.
+Each column's live-value select and operand register sit in the middle band (y 35.76 to 93.84) between its two
+pairs. The densities below are estimates from the unit cell counts on the first estimate of the die, and the
+placed density map decides the final split.
 
 .. list-table::
    :header-rows: 1

@@ -2,17 +2,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-# the extraction is read again for each corner, because one read without a
-# corner leaves the fast corner's hold a few ps off
+# parasitics of the routed wires, extracted in a session of their own
+# (flow/route_extract.tcl), because extraction drops the router's patches from
+# the database. the extraction is read for each corner, because one read
+# without a corner leaves the fast corner's hold a few ps off.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/5_4_eco_before.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_before.spef
 }
 
 report_worst_slack -max

@@ -55,6 +55,24 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 3,585 router violations, unfinished
      - 12,161 um\ :sup:`2` at global route, 48%
+   * - r05
+     - r04's global route (c82e1f6), checked against a7be895
+     - detailed route, GDS, whole sign-off run
+     - -54.8
+     - -1,270
+     - -0.9 (shift -234.8)
+     - 0
+     - 0 router, 0 judged DRC (20,796 stock markers)
+     - 12,161 um\ :sup:`2`, 48.2% of core less keep-out
+   * - r06
+     - working copy after c82e1f6
+     - detailed placement of the recomputed outline; stopped in the clock tree
+     - +65.7
+     - 0
+     - not repaired
+     - not run
+     - not routed
+     - 11,875 um\ :sup:`2` placed, 50% of core
 
 Records
 -------
@@ -63,3 +81,5 @@ Records
 - ``r02_first_placement.rst``: placed timing, hold before the tree, congestion, utilization and flow time.
 - ``r03_spares.rst``: spare clusters, the own scan and four-state simulations, and the flow as CI runs it.
 - ``r04_clock_tree_first_route.rst``: the clock tree, global route and a detailed route stopped unfinished.
+- ``r05_first_route_and_signoff.rst``: the first detailed route, GDS and whole sign-off run, and the route ECO.
+- ``r06_r07_frozen_rtl.rst``: the recomputed outline, the macro early branch and the frozen RTL to GDS.
