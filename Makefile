@@ -140,9 +140,14 @@ check-floorplan-bad:
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/pdu.toml --early $(RESULTS)/3_place.odb
 
-image: $(RESULTS)/3_place.odb
-	echo 'read_db $(RESULTS)/3_place.odb; write_def $(RESULTS)/3_place.def' | openroad -no_init -exit
-	klayout -zz -rd def_file=$(RESULTS)/3_place.def -rd png_file=build/pdu_place.png -r flow/image.py
+# layout picture of the final database (doc/pdu_layout.png was made by it);
+# IMAGE_ODB=$(RESULTS)/3_place.odb draws the placement
+IMAGE_ODB ?= $(RESULTS)/6_final.odb
+
+image: $(IMAGE_ODB)
+	mkdir -p build
+	echo 'read_db $(IMAGE_ODB); write_def build/pdu_image.def' | openroad -no_init -exit
+	klayout -zz -rd def_file=build/pdu_image.def -rd png_file=build/pdu_layout.png -r flow/image.py
 
 ci-flow:
 	@start=$$(date +%s); \

@@ -27,11 +27,11 @@ set clk_arrival [at_mean_arrival clk]
 set service_arrival [at_mean_arrival service_clk]
 
 # ports, each with 40% of the tester period
-set service_inputs [get_ports -filter "direction == input" {csr_* scan_in[7] service_rst_n}]
+set service_inputs [get_ports -filter "direction == input" {csr_* scan_in[7]}]
 set service_outputs [get_ports -filter "direction == output" {csr_* scan_out[7]}]
 set clk_chains {0 1 2 3 4 5 6}
 set clk_scan_ports [concat scan_enable [lmap chain $clk_chains { list "scan_in\[$chain\]" "scan_out\[$chain\]" }]]
-set clk_inputs [get_ports -filter "direction == input" [concat issue_* load_* rst_n {*}$clk_scan_ports]]
+set clk_inputs [get_ports -filter "direction == input" [concat issue_* load_* {*}$clk_scan_ports]]
 set clk_outputs [get_ports -filter "direction == output" [concat issue_* store_* complete_* {*}$clk_scan_ports]]
 set_input_delay {*}$clk_arrival -max 4000 $clk_inputs
 set_input_delay {*}$clk_arrival -min 0 $clk_inputs
@@ -41,6 +41,12 @@ set_input_delay {*}$service_arrival -max 4000 $service_inputs
 set_input_delay {*}$service_arrival -min 0 $service_inputs
 set_output_delay {*}$service_arrival -max 4000 $service_outputs
 set_output_delay {*}$service_arrival -min 0 $service_outputs
+
+# resets
+# the reset ports are asynchronous and timed by the crossings' maximum delay
+# alone, as in functional mode
+set_input_delay {*}$clk_arrival 0 [get_ports rst_n]
+set_input_delay {*}$service_arrival 0 [get_ports service_rst_n]
 
 # reset and register port crossings
 # the crossings are timed as in functional mode, because the two clock ports
