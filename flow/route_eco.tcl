@@ -96,7 +96,8 @@ for {set attempt 1} {1} {incr attempt} {
   close $handle
   set found 0
   foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    # the log gives the database's own escaped name
+    set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} {
       continue
     }
