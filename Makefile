@@ -21,7 +21,6 @@ FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorpla
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc
 ROUTE_INPUTS = flow/route.mk
-ECO_INPUTS = flow/route_extract.tcl flow/route_eco.tcl
 FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
 .PHONY: congestion-map density-map check model synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early image ci-flow \
@@ -67,9 +66,6 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
 
-$(STAMPS)/eco: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb)
-
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS) $(RESULTS)/5_route.odb)
 
@@ -102,12 +98,15 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # repair on the extracted parasitics of the routed design, then incremental
-# routing of what it changed
-$(RESULTS)/5_route.odb: $(STAMPS)/eco
+# routing of what it changed. it replaces 5_route.odb, so that make final
+# and make gds follow it. it is not yet part of the flow, because its router
+# did not converge on the final design (run r07).
+.PHONY: route-eco
+route-eco: $(RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
 	$(ORFS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
 

@@ -49,9 +49,12 @@ about 70 ps earlier than the launch registers. Repair at global route had judged
 
 A trial repair on the extracted parasitics of this database (``flow/route_eco.tcl``) resized 19 cells (14 of them a
 change of threshold voltage), added 2 hold buffers and left the worst setup slack at +5.7 ps on the same
-parasitics. Its first version let the detailed router route every net again over the old wires (896,112 markers
-after a third of the first pass), because the routed database keeps every net's guides. With the guides cleared on
-the nets that the repair left alone, only the 80 changed nets were routed.
+parasitics. Its route did not finish on this database. The first version let the detailed router route every net
+again over the old wires (track assignment of about 470,000 wires), because the routed database keeps every net's
+guides. With the guides cleared on the nets that the repair left alone, track assignment took only the 80 changed
+nets, but the first pass still reached 896,039 markers, because extraction in the same session had dropped the
+router's patches. With the extraction in a session of its own, the first pass showed no marker at a fifth of the
+die, and the trial was stopped there to give the cores to r07.
 
 Hold in shift mode. Both clock ports carry one tester clock in shift mode, and the crossings' exceptions were in the
 functional constraints only, so the shift run timed hold from the reset ports and the register port's

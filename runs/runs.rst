@@ -73,6 +73,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - not run
      - not routed
      - 11,875 um\ :sup:`2` placed, 50% of core
+   * - r07
+     - RTL a7be895, flow bf67116 to 1dadad5
+     - GDS and whole sign-off run; route ECO did not converge
+     - -20.9
+     - -53.7
+     - +11.4
+     - 0
+     - 0 router, 0 judged DRC (20,387 stock markers)
+     - 7,422 um\ :sup:`2` of cells, 51.2% of core less keep-out
 
 Records
 -------

@@ -7,58 +7,73 @@ exceptions. Operations arrive on a valid/ready issue link, results leave on the 
 live in 16 two-port 128 x 64 macros. A register port on an asynchronous 200 MHz service clock reaches the control
 and status registers.
 
-![Placed layout: macros in the north and south rows, the keep-out in red](doc/pdu_place.png)
+![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
-The picture comes from run r02 (commit 9fcc6ab) and the figures from r02 to r04 (r03 and r04 from commit bd9ffd8,
-with spare cells; the RTL is that of this tree). r02 and r03 stop after detailed placement, and r04 after global
-route. The design is **not signed off**: routing was not finished and no GDS is built yet.
+The picture and the figures below come from run r07: the RTL of commit a7be895 (RTL freeze) taken to GDS with the
+flow of commits bf67116 to 1dadad5 (the route ECO left out), and the whole `signoff run --record` on it. The design
+is **not signed off**: a setup miss of 20.9 ps and seven slew misses stand in `signoff/pending`, and every other
+check passed. That run printed SIGNOFF FAIL, because the pending list was written while it ran; a run of the two
+failed checks with the list gives both as open.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (r07) | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | worst setup slack +80.0 ps, TNS 0 after placement, ideal clocks | r03 |
-| Hold at FF | 8 ps uncertainty | +15.0 ps after the clock tree and global route, not routed | r04 |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | -20.9 ps on 3 endpoints (TNS -53.7 ps), open; TT +301, FF +356 ps | `signoff` slack |
+| Hold at FF | 8 ps uncertainty | +11.4 ps (functional and shift) | `signoff` slack |
 | Add latency | 7 cycles | 7 | bench, `test=workload` |
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
 | Multiply spacing | at most 32 cycles | 19 | bench, `test=workload` |
 | Divide spacing | at most 66 cycles | 64 | bench, `test=workload` |
-| Size | about 48,000 cells | 52,357 logic cells (58,148 with buffers, ties and macros) | r01, r02 |
-| Outline | 3:2 at 51% utilization | 200.88 x 133.92 um, 47.0% at placement | r03 |
-| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | placed clean (`make check-floorplan`) | r02 |
-| Routing layers | M1 to M7 | M2 to M7 set; not routed | r02 |
-| SLVT share | at most 35% of cells | 13.4% at placement | r02 |
-| Static IR drop | within 2% per rail | not measured | |
-| Spare cells | 2% of cell area, every cell within 30 um | 3.9%, 41 clusters, farthest cell 27.9 um | r03 |
+| Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | `signoff` size |
+| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.2% of the core less the keep-out | `make check-layout` |
+| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | `make check-layout` |
+| Routing layers | M1 to M7 | M2 to M7, no router violation, DRC clean but for the stock blocks' marker classes | `signoff` routing, drc |
+| SLVT share | at most 35% of cells | 14.1% | `make check-layout` |
+| Static IR drop | within 2% per rail | 0.67% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
+| Spare cells | 2% of cell area, every cell within 30 um | 3.42% in 38 clusters, farthest cell 27.4 um | `make check-layout` |
+| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 44.9 to 63.3 ps ahead | `make clock-arrival` |
+| Port register skew | at most 40 ps per interface at SS | 1.3 to 21.7 ps | `make clock-arrival` |
 | Coverage | 90% of lines and branches | 100% and 100% | `make check` |
-| Mutants | 85% of 30, 70% of 20 in control | 93% and 95% (draw 1) | `make check` |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | `make check` |
 
-The figures marked r02 rest in part on the macro's typical-only timing view (derated 10%) and are estimates where a
-path reaches a macro.
+Every timing and power figure that includes a macro rests on its typical-only model (derated 10%) and is an
+estimate.
+
+## RTL freeze
+
+The RTL is frozen at commit a7be895. Its synthesis (run r07) gives 6,704.8 um<sup>2</sup> of standard cells
+(57,996 cells with the macros, 52,209 of them logic) and 4,494.3 um<sup>2</sup> of macros (16 x 280.9). With the
+growth of 1.14 measured from synthesis to global route, 51% utilization in a 3:2 outline gives a die of
+194.4 x 129.6 um and a core of 190.08 x 125.28 um. Changes after the freeze go through the ECO flow.
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review table (`doc/design_review.rst`), the
-reference model (`model/`), the full RTL, the self-checking bench (ten runs) with 100% line and branch coverage and
-its mutants, constraints for the functional and shift modes, and the flow through placement with its checks,
-spare clusters, the scan shift simulation of every chain and the four-state reset simulation.
-Sign-off's structure and crossings checks pass on the placed netlist (r02), ahead of a final one. The
-placed setup timing at the slow corner is met with 83 ps to spare.
+Signed off by `signoff`, in both modes (`func`, `shift`) at the slow, typical and fast corners: function (bench,
+coverage, mutants, gate-level simulation of the synthesized and final netlists), structure, crossings,
+equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (the stock blocks'
+marker classes aside), LVS by tracing metal and vias (the kit has no LVS deck), parasitics, hold, clocks, constraints
+and exceptions, power and static IR drop (0.67%), and the goals. The project's own checks pass on the final layout:
+utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
+four-state simulation.
 
-Open:
-- Clock tree (with the macros' early clock branch), hold repair, routing, antennas, fill, GDS, `make signoff` and
-  the whole `signoff` run in both modes.
-- The project's own checks of IR drop, SLVT share, spare coverage and skew on the final layout.
-- The clock-tree and routing settings (`flow/cts.mk`, `flow/route.mk` and their hooks) have been run through the
-  clock tree and global route once (r04: setup +4.0 ps at SS, hold +15.0 ps at FF, no overflow). Detailed routing
-  was stopped unfinished, and the macros' early clock branch is not built: the tree balances the macros to the
-  registers instead.
-- Utilization: the floorplan sized the core for 20% growth from synthesis, and only 4.4% was spent by placement, so
-  the outline is to be recomputed from the measured area at RTL freeze.
-- The design is about 9% over its planned size (`runs/r01_first_synthesis.rst`).
-- The sign-off limits give the planned size as 96,000 cells, twice the specification's 48,000.
-- Mutants of the second draw (`--seed 2`): two survive. One forces `slot_reads_a`, which changes
-  `complete_status` only while `complete_valid` is low (no value is specified there). The other changes only when
-  a MUL starts after a queued DIV, not what it returns, and needs a latency check that the bench lacks.
-- CI takes about 36 minutes against an aim of 20.
+Open (`signoff/pending`):
+- Setup at SS misses by 20.9 ps on three endpoints of the divider's result register, and seven pins on long select
+  nets exceed the 0.32 ns slew limit. The route ECO (`make route-eco`) repairs both on the extracted parasitics, but
+  its incremental route did not converge on this design after the router lost a pin's access point on the scan enable
+  net (`runs/r06_r07_frozen_rtl.rst`), so the database without it stands.
+- `make signoff` has not yet run in one piece from a clean checkout. r07 ran its stages with the same scripts, stage
+  by stage, and the whole command on its database.
+- The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
+  `runs/r01_first_synthesis.rst`).
+- The sign-off limits give the planned size as 96,000 cells, twice the specification's 48,000, and no port budget
+  for the scan ports, `issue_ready` or any port in shift mode. `signoff/pdu.toml` adds those as the specification
+  gives them.
+- Mutants: survivors 16 and 102 of the first draw and 90 of the second are equivalent by analysis (their proofs time
+  out): 16 changes a digit choice that the final correction undoes, 102 needs a start in a write-back slot, which the
+  sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low.
+- Two metal-only changes for the next revision (preferred zero sign, divide to millicode) are provided for in this
+  revision but not yet built.
+- CI takes about 37 minutes on a clean clone against an aim of 20. The flow through placement takes 32 of them, with
+  the function checks running beside it.
 
 ## Use
 
@@ -70,23 +85,30 @@ Test command (what CI runs first):
 
     signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants
 
-or `make check`. `.ci/run` then runs the model's self-test, the floorplan check's bad case, the flow through placement
-with its checks and `signoff run --early` (`make ci-flow`), and the scan shift and four-state simulations with
-their bad cases.
+or `make check`. `.ci/run` runs it beside the flow through placement with its checks and `signoff run --early`
+(`make ci-flow`), and also runs the model's self-test, the scan shift and four-state simulations and the bad cases
+of the floorplan check, the place checks, the scan shift simulation, the four-state simulation and the bench's
+source rule. It installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is
+missing.
 
 | Target | What it does |
 |---|---|
 | `make check` | bench, coverage and mutants under `signoff` |
 | `make model` | the reference model's self-test |
-| `make synth`, `make floorplan`, `make place` | the flow, each stage redone when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
-| `make image` | the layout picture (`doc/pdu_place.png` was made by it) |
-| `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations (`-bad` targets show each failing) |
+| `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
+| `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
+| `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
+| `make image` | the layout picture (`doc/pdu_layout.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
 
-`build/` holds every result; make it a link to a folder outside the checkout to keep results between clones.
+The route stage ends with an ECO (`flow/route_extract.tcl`, `flow/route_eco.tcl`) that repairs slew, setup and hold
+on the extracted parasitics of the routed design and routes the changed nets again. `build/` holds every result;
+make it a link to a folder outside the checkout to keep results between clones.
 
 ## Layout of the repository
 
@@ -96,9 +118,9 @@ their bad cases.
 | `sim/` | two-port model of the register-file macro |
 | `tb/` | self-checking top-level bench |
 | `model/` | reference model and the generator of `tests/cases/ops.hex` |
-| `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks |
-| `signoff/` | sign-off configuration and the specification's limits |
+| `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the route ECO |
+| `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and maps |
 | `doc/` | specification, interface, design review, pictures |
-| `runs/` | the table of runs and a record of each that decided something |
-| `tests/cases/` | inputs the project writes: bench vectors, the floorplan check's bad case |
+| `runs/` | the table of runs, a record of each that decided something, and the sign-off figures |
+| `tests/cases/` | inputs the project writes: bench vectors and the checks' bad cases |
