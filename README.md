@@ -26,7 +26,7 @@ failed checks with the list gives both as open.
 | Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | `signoff` size |
 | Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.2% of the core less the keep-out | `make check-layout` |
 | Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | `make check-layout` |
-| Routing layers | M1 to M7 | M2 to M7, no router violation, DRC clean but for the stock blocks' marker classes | `signoff` routing, drc |
+| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
 | SLVT share | at most 35% of cells | 14.1% | `make check-layout` |
 | Static IR drop | within 2% per rail | 0.67% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
 | Spare cells | 2% of cell area, every cell within 30 um | 3.42% in 38 clusters, farthest cell 27.4 um | `make check-layout` |
@@ -47,11 +47,12 @@ growth of 1.14 measured from synthesis to global route, 51% utilization in a 3:2
 
 ## Status
 
-Signed off by `signoff`, in both modes (`func`, `shift`) at the slow, typical and fast corners: function (bench,
-coverage, mutants, gate-level simulation of the synthesized and final netlists), structure, crossings,
-equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (the stock blocks'
-marker classes aside), LVS by tracing metal and vias (the kit has no LVS deck), parasitics, hold, clocks, constraints
-and exceptions, power and static IR drop (0.67%), and the goals. The project's own checks pass on the final layout:
+Passed in the whole `signoff` run of r07, in both modes (`func`, `shift`) at the slow, typical and fast corners:
+function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), structure,
+crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (on the 52
+of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing metal and vias (the
+kit has no LVS deck), parasitics, hold, clocks, constraints and exceptions, power and static IR drop (0.67%), and the
+goals. The project's own checks pass on the final layout:
 utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
 four-state simulation.
 
