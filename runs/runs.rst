@@ -62,7 +62,7 @@ macro has a typical view only, so every path through it is an estimate as well.
      - -1,270
      - -0.9 (shift -234.8)
      - 0
-     - 0 router, 0 judged DRC (20,796 stock markers)
+     - 0 router, 0 judged DRC in 59 of 294 windows (20,796 stock markers)
      - 12,161 um\ :sup:`2`, 48.2% of core less keep-out
    * - r06
      - working copy after c82e1f6
@@ -80,7 +80,7 @@ macro has a typical view only, so every path through it is an estimate as well.
      - -53.7
      - +11.4
      - 0
-     - 0 router, 0 judged DRC (20,387 stock markers)
+     - 0 router, 0 judged DRC in 52 of 260 windows (20,387 stock markers)
      - 7,422 um\ :sup:`2` of cells, 51.2% of core less keep-out
 
 Records
