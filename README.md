@@ -73,7 +73,7 @@ Open (`signoff/pending`):
   sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low.
 - Two metal-only changes for the next revision (preferred zero sign, divide to millicode) are provided for in this
   revision but not yet built.
-- CI takes about 37 minutes on a clean clone against an aim of 20. The flow through placement takes 32 of them, with
+- CI takes 31 to 37 minutes on a clean clone against an aim of 20. The flow through placement takes most of it, with
   the function checks running beside it.
 
 ## Use
