@@ -13,3 +13,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PDU_CONSTRAINTS = flow/pdu_flow.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# setup margin of the repairs after the tree and at global route
+# the routed and extracted design came out 27 ps (r07) and 59 ps (r05) slower
+# than the global route's estimate. the floorplan's repair also reads
+# SETUP_SLACK_MARGIN, so the hooks of the two later stages set it from this.
+export PDU_SETUP_MARGIN = 40

@@ -92,6 +92,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # timing repair
+set ::env(SETUP_SLACK_MARGIN) $::env(PDU_SETUP_MARGIN)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
