@@ -117,6 +117,21 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# hand-off views of the final layout: GDS, abstract LEF, a Liberty model for
+# each corner, netlist, parasitics and the constraints by mode
+VIEWS = build/views
+
+.PHONY: views
+views: $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow PDU_VIEWS=$(abspath $(VIEWS))
+	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast PDU_VIEWS=$(abspath $(VIEWS))
+	cp $(RESULTS)/6_final.gds $(VIEWS)/pdu.gds
+	cp $(RESULTS)/6_final.spef $(VIEWS)/pdu.spef
+	cp flow/pdu_func.sdc flow/pdu_shift.sdc flow/pdu_crossings.sdc $(VIEWS)/
+	ls $(VIEWS)
+
 # checks
 check-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks

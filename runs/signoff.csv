@@ -4,16 +4,16 @@ pdu,bench_alu_ops_per_kcycle,1000
 pdu,bench_cycles,7275
 pdu,bench_div_cycles,64
 pdu,bench_mul_cycles,19
-pdu,cell_area_um2,7421.61
+pdu,cell_area_um2,7429.71
 pdu,core_area_um2,23813.2
 pdu,die_area_um2,25194.2
 pdu,excepted_endpoints,44
 pdu,exceptions,14
-pdu,hold_slack_ns,0.011398
+pdu,hold_slack_ns,0.009714
 pdu,max_delays_ns,1
 pdu,period_ns,1.0667
-pdu,power_mw,42.9672
-pdu,setup_slack_ns,-0.020883
+pdu,power_mw,42.985
+pdu,setup_slack_ns,0.022023
 pdu,synth_cells,57996
 pdu,timed_endpoints,21028
-pdu,wire_length_um,495277
+pdu,wire_length_um,494116
