@@ -82,6 +82,24 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router, 0 judged DRC in 52 of 260 windows (20,387 stock markers)
      - 7,422 um\ :sup:`2` of cells, 51.2% of core less keep-out
+   * - r08
+     - b4b3162, clean checkout, ``make signoff``
+     - GDS, whole sign-off run (OPEN), own checks
+     - -20.9
+     - -53.7
+     - +11.4
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows (20,387 stock markers)
+     - 7,422 um\ :sup:`2` of cells, equal to r07
+   * - r09
+     - e692fd3 from r08's placement
+     - GDS, whole sign-off run (PASS), own checks
+     - +22.0
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows (20,743 stock markers)
+     - 7,430 um\ :sup:`2` of cells, 51.25% of core less keep-out
 
 Records
 -------
@@ -92,3 +110,4 @@ Records
 - ``r04_clock_tree_first_route.rst``: the clock tree, global route and a detailed route stopped unfinished.
 - ``r05_first_route_and_signoff.rst``: the first detailed route, GDS and whole sign-off run, and the route ECO.
 - ``r06_r07_frozen_rtl.rst``: the recomputed outline, the macro early branch and the frozen RTL to GDS.
+- ``r08_r09_clean_rebuild_margins.rst``: the clean rebuild, and the repair margins that close setup and slew.

@@ -9,29 +9,28 @@ and status registers.
 
 ![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
-The picture and the figures below come from run r07: the RTL of commit a7be895 (RTL freeze) taken to GDS with the
-flow of commits bf67116 to 1dadad5 (the route ECO left out), and the whole `signoff run --record` on it. The design
-is **not signed off**: a setup miss of 20.9 ps and seven slew misses stand in `signoff/pending`, and every other
-check passed. That run printed SIGNOFF FAIL, because the pending list was written while it ran; a run of the two
-failed checks with the list gives both as open.
+The picture and the figures below come from run r09: the RTL of commit a7be895 (RTL freeze) taken to GDS with the
+flow of commit e692fd3, from the placement of the clean rebuild r08, and the whole `signoff run --record` on it,
+which gave **SIGNOFF PASS**. The project's own checks passed on the same layout.
 
-| Target | Specification | Measured (r07) | Source |
+| Target | Specification | Measured (r09) | Source |
 |---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | -20.9 ps on 3 endpoints (TNS -53.7 ps), open; TT +301, FF +356 ps | `signoff` slack |
-| Hold at FF | 8 ps uncertainty | +11.4 ps (functional and shift) | `signoff` slack |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +22.0 ps; TT +304, FF +366 ps | `signoff` slack |
+| Hold at FF | 8 ps uncertainty | +9.7 ps (functional and shift) | `signoff` slack |
+| Slew | the library's 0.32 ns | 0.293 ns worst at SS | `signoff` electrical |
 | Add latency | 7 cycles | 7 | bench, `test=workload` |
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
 | Multiply spacing | at most 32 cycles | 19 | bench, `test=workload` |
 | Divide spacing | at most 66 cycles | 64 | bench, `test=workload` |
 | Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | `signoff` size |
-| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.2% of the core less the keep-out | `make check-layout` |
+| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | `make check-layout` |
 | Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | `make check-layout` |
 | Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
 | SLVT share | at most 35% of cells | 14.1% | `make check-layout` |
-| Static IR drop | within 2% per rail | 0.67% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
-| Spare cells | 2% of cell area, every cell within 30 um | 3.42% in 38 clusters, farthest cell 27.4 um | `make check-layout` |
-| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 44.9 to 63.3 ps ahead | `make clock-arrival` |
-| Port register skew | at most 40 ps per interface at SS | 1.3 to 21.7 ps | `make clock-arrival` |
+| Static IR drop | within 2% per rail | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
+| Spare cells | 2% of cell area, every cell within 30 um | 3.41% in 38 clusters, farthest cell 27.4 um | `make check-layout` |
+| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 40.3 to 61.9 ps ahead | `make clock-arrival` |
+| Port register skew | at most 40 ps per interface at SS | 1.4 to 22.7 ps | `make clock-arrival` |
 | Coverage | 90% of lines and branches | 100% and 100% | `make check` |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | `make check` |
 
@@ -47,22 +46,20 @@ growth of 1.14 measured from synthesis to global route, 51% utilization in a 3:2
 
 ## Status
 
-Passed in the whole `signoff` run of r07, in both modes (`func`, `shift`) at the slow, typical and fast corners:
+Passed in the whole `signoff` run of r09, in both modes (`func`, `shift`) at the slow, typical and fast corners:
 function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), structure,
 crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (on the 52
 of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing metal and vias (the
-kit has no LVS deck), parasitics, hold, clocks, constraints and exceptions, power and static IR drop (0.67%), and the
-goals. The project's own checks pass on the final layout:
-utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
-four-state simulation.
+kit has no LVS deck), parasitics, setup, hold, slew and capacitance, clocks, constraints and exceptions, power and
+static IR drop, and the goals. The project's own checks pass on the final layout: utilization, keep-out, SLVT share,
+spares, clock arrival, the scan shift simulation of every chain and the four-state simulation. `signoff/pending` is
+empty.
 
-Open (`signoff/pending`):
-- Setup at SS misses by 20.9 ps on three endpoints of the divider's result register, and seven pins on long select
-  nets exceed the 0.32 ns slew limit. The route ECO (`make route-eco`) repairs both on the extracted parasitics, but
-  its incremental route did not converge on this design after the router lost a pin's access point on the scan enable
-  net (`runs/r06_r07_frozen_rtl.rst`), so the database without it stands.
-- `make signoff` has not yet run in one piece from a clean checkout. r07 ran its stages with the same scripts, stage
-  by stage, and the whole command on its database.
+`make signoff` ran in one piece from a clean checkout of commit b4b3162 (run r08, 162 minutes). It rebuilt r07's
+layout exactly and gave SIGNOFF OPEN, with the setup and slew misses that commit e692fd3 then closed
+(`runs/r08_r09_clean_rebuild_margins.rst`). r09 reused r08's placement, whose inputs that commit left unchanged.
+
+Open:
 - The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
   `runs/r01_first_synthesis.rst`).
 - The sign-off limits give the planned size as 96,000 cells, twice the specification's 48,000, and no port budget
@@ -73,8 +70,12 @@ Open (`signoff/pending`):
   sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low.
 - Two metal-only changes for the next revision (preferred zero sign, divide to millicode) are provided for in this
   revision but not yet built.
-- CI takes 31 to 37 minutes on a clean clone against an aim of 20. The flow through placement takes most of it, with
-  the function checks running beside it.
+- The route ECO (`make route-eco`) is outside the flow. Its incremental route did not converge on r07's database
+  (`runs/r06_r07_frozen_rtl.rst`), and r09 needed no ECO.
+- The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
+  clock arrival) by path, so they are read from the repository's root on a machine with that command.
+- CI took 31 to 37 minutes on a clean clone against an aim of 20, and 46 minutes with two flow runs beside it. The
+  flow through placement takes most of it, with the function checks running beside it.
 
 ## Use
 
@@ -98,6 +99,8 @@ missing.
 | `make model` | the reference model's self-test |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
+| `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, constraints by mode, and a Liberty model for each corner (without the ports' driving cell) |
+| `make route-eco` | repair on the extracted parasitics of the routed design and incremental routing, outside the flow |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
@@ -107,9 +110,7 @@ missing.
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
 
-The route stage ends with an ECO (`flow/route_extract.tcl`, `flow/route_eco.tcl`) that repairs slew, setup and hold
-on the extracted parasitics of the routed design and routes the changed nets again. `build/` holds every result;
-make it a link to a folder outside the checkout to keep results between clones.
+`build/` holds every result; make it a link to a folder outside the checkout to keep results between clones.
 
 ## Layout of the repository
 
