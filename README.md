@@ -123,6 +123,6 @@ missing.
 | `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the route ECO |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and maps |
-| `doc/` | specification, interface, design review, pictures |
+| `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off figures |
 | `tests/cases/` | inputs the project writes: bench vectors and the checks' bad cases |
