@@ -11,9 +11,8 @@ STAMPS = $(WORK)/stamps
 # line. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) RTL_DIR=$(RTL_DIR) NUM_CORES=8 \
-	DONT_USE_CELLS='$(DONT_USE)'
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
+ORFS_SETTINGS = DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK) NUM_CORES=8 DONT_USE_CELLS='$(DONT_USE)'
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS) RTL_DIR=$(RTL_DIR)
 RTL_FILES = $(RTL_DIR)/pdu_pkg.sv $(filter-out $(RTL_DIR)/pdu_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 
 SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc flow/scan_replace.tcl
@@ -119,18 +118,82 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 
 # hand-off views of the final layout: GDS, abstract LEF, a Liberty model for
 # each corner, netlist, parasitics and the constraints by mode
+# (make revb-views does the same for revision B into build/views_revb)
 VIEWS = build/views
+VIEWS_RESULTS = $(RESULTS)
+VIEWS_ORFS = $(ORFS)
 
-.PHONY: views
-views: $(RESULTS)/6_final.gds
+.PHONY: views revb-views
+views: $(VIEWS_RESULTS)/6_final.gds
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow PDU_VIEWS=$(abspath $(VIEWS))
-	$(ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast PDU_VIEWS=$(abspath $(VIEWS))
-	cp $(RESULTS)/6_final.gds $(VIEWS)/pdu.gds
-	cp $(RESULTS)/6_final.spef $(VIEWS)/pdu.spef
+	$(VIEWS_ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow PDU_VIEWS=$(abspath $(VIEWS))
+	$(VIEWS_ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast PDU_VIEWS=$(abspath $(VIEWS))
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/pdu.gds
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/pdu.spef
 	cp flow/pdu_func.sdc flow/pdu_shift.sdc flow/pdu_crossings.sdc $(VIEWS)/
 	ls $(VIEWS)
+
+# revision B
+# a metal-only change on the final layout of revision A. eco/revb.patch gives
+# its RTL and bench, which build/revb holds, and eco/revb.tcl joins spare
+# cells on the routed database.
+REVB = build/revb
+REVB_RESULTS = $(WORK)/results/asap7/pdu/revb
+REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS) RTL_DIR=$(REVB)/rtl FLOW_VARIANT=revb
+
+.PHONY: revb revb-source revb-signoff
+revb: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/1_2_yosys.v
+revb-source: $(REVB)/design.json
+
+revb-views: $(REVB_RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory views VIEWS=build/views_revb VIEWS_RESULTS=$(REVB_RESULTS) VIEWS_ORFS='$(REVB_ORFS)'
+
+$(STAMPS)/revb_source: FORCE
+	$(call stamp,eco/revb.patch design.json $(RTL_FILES) tb/pdu_tb.sv)
+
+$(REVB)/design.json: $(STAMPS)/revb_source
+	rm -rf $(REVB)
+	mkdir -p $(REVB)
+	cp -r $(RTL_DIR) $(REVB)/rtl
+	cp -r tb design.json $(REVB)/
+	patch -d $(REVB) -p1 --no-backup-if-mismatch < eco/revb.patch
+	sed -i 's#"rtl/#"$(REVB)/rtl/#; s#"tb/#"$(REVB)/tb/#' $(REVB)/design.json
+
+# the patched RTL, synthesized as revision A was, for the equivalence check
+$(STAMPS)/revb_synth: $(REVB)/design.json FORCE
+	$(call stamp,$(REVB)/rtl/*.sv $(filter-out $(RTL_FILES),$(SYNTH_INPUTS)))
+
+$(REVB_RESULTS)/1_2_yosys.v: $(STAMPS)/revb_synth
+	$(REVB_ORFS) clean_synth
+	$(REVB_ORFS) synth
+
+$(STAMPS)/revb_eco: $(RESULTS)/6_final.odb FORCE
+	$(call stamp,eco/revb.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc)
+
+$(REVB_RESULTS)/6_final.odb: $(STAMPS)/revb_eco
+	mkdir -p $(WORK)/logs/asap7/pdu/revb $(WORK)/reports/asap7/pdu/revb $(REVB_RESULTS)
+	$(REVB_ORFS) run RUN_SCRIPT=eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb
+	$(REVB_ORFS) do-6_report
+
+$(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
+	$(REVB_ORFS) do-gds
+
+# the two revisions differ only in metal and via layers from M1 up
+.PHONY: compare-gds compare-gds-bad
+compare-gds: $(RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/compare_gds.py --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		$(RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
+
+# one standard cell moved by a placement site must fail
+compare-gds-bad: $(RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
+	mkdir -p $(OWN_CHECKS)/compare_gds_bad
+	$(PYTHON_EXE) tests/cases/compare_gds_bad/move_cell.py $(REVB_RESULTS)/6_final.gds \
+		$(OWN_CHECKS)/compare_gds_bad/moved.gds
+	! $(PYTHON_EXE) scripts/compare_gds.py --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		$(RESULTS)/6_final.gds $(OWN_CHECKS)/compare_gds_bad/moved.gds > $(OWN_CHECKS)/compare_gds_bad/check.log
+	cat $(OWN_CHECKS)/compare_gds_bad/check.log
+	grep -q '^FAIL placement of' $(OWN_CHECKS)/compare_gds_bad/check.log
 
 # checks
 check-place: $(RESULTS)/3_place.odb
@@ -197,8 +260,10 @@ scan-shift-sim-bad: $(SCAN_ODB)
 	grep -q '^FAIL chain 3: first wrong bit' $(OWN_CHECKS)/scan_bad_netlist/check.log
 	test $$(grep -c '^FAIL' $(OWN_CHECKS)/scan_bad_netlist/check.log) -eq 1
 
+FOUR_STATE_RTL ?= $(RTL_DIR)
+
 four-state-sim:
-	python3 scripts/four_state_sim.py --work $(OWN_CHECKS)/four_state
+	python3 scripts/four_state_sim.py --rtl $(FOUR_STATE_RTL) --work $(OWN_CHECKS)/four_state
 
 four-state-sim-bad:
 	rm -rf $(OWN_CHECKS)/four_state_bad_rtl
@@ -281,24 +346,38 @@ bench-rule-bad:
 # layout. an own check that fails is open when signoff/pending lists its key,
 # and fails the target otherwise.
 FINAL_CHECKS = scan-shift-sim four-state-sim check-layout clock-arrival
+FINAL_RESULTS ?= $(RESULTS)
+FINAL_PREFIX ?=
 
-.PHONY: signoff final-checks
-signoff: gds
+.PHONY: signoff signoff-reva final-checks
+signoff: signoff-reva revb-signoff
+
+signoff-reva: gds
 	@mkdir -p build
 	signoff run signoff/pdu.toml -j 8 > build/signoff_run.log 2>&1; verdict=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_run.log; \
 		$(MAKE) --no-print-directory final-checks; checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
+revb-signoff: revb
+	@mkdir -p build
+	signoff run signoff/pdu_revb.toml -j 8 > build/signoff_revb_run.log 2>&1; verdict=$$?; \
+		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_revb_run.log; \
+		$(MAKE) --no-print-directory final-checks FINAL_RESULTS=$(REVB_RESULTS) FINAL_PREFIX=revb- \
+			FOUR_STATE_RTL=$(REVB)/rtl FINAL_CHECKS="$(FINAL_CHECKS) compare-gds"; checks=$$?; \
+		test $$verdict -eq 0 -a $$checks -eq 0
+
 final-checks:
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check SCAN_ODB=$(RESULTS)/6_final.odb > build/$$check.log 2>&1; then \
-			echo "PASS  $$check"; \
-		elif grep -q "^$$check " signoff/pending; then \
-			echo "OPEN  $$check, listed in signoff/pending (log in build/$$check.log)"; \
+		log=build/$(FINAL_PREFIX)$$check.log; \
+		if $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_RESULTS)/6_final.odb \
+				LAYOUT_ODB=$(FINAL_RESULTS)/6_final.odb > $$log 2>&1; then \
+			echo "PASS  $(FINAL_PREFIX)$$check"; \
+		elif grep -q "^$(FINAL_PREFIX)$$check " signoff/pending; then \
+			echo "OPEN  $(FINAL_PREFIX)$$check, listed in signoff/pending (log in $$log)"; \
 		else \
-			echo "FAIL  $$check (log in build/$$check.log)"; status=1; \
+			echo "FAIL  $(FINAL_PREFIX)$$check (log in $$log)"; status=1; \
 		fi; \
 	done; \
 	exit $$status

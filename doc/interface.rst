@@ -428,7 +428,7 @@ CONTROL
      - reserved
      - read
      - 0
-     - reads 0 and ignores writes (the divide-to-millicode bit of the next revision)
+     - reads 0 and ignores writes (``divide_millicode`` in revision B)
    * - 31:2
      -
      - read
@@ -495,7 +495,7 @@ Completion codes
      - reserved opcode, nothing written
    * - 5
      - millicode assist
-     - reserved for the divide-to-millicode change, never given by this revision
+     - never given by this revision (revision B: a divide sent to millicode, nothing written)
    * - 6, 7
      - unused
      - never given
@@ -809,3 +809,30 @@ clearing of ``write_conflict`` also clears a conflict recorded in between.
 A request raised in the first ``service_clk`` cycle after either reset ends is held until both sides are out of
 reset, is done once and is acknowledged once. After a core reset a write done this way is kept. With both resets
 applied together, the handshake returns to idle and CONTROL and STATUS are cleared.
+
+Revision B
+----------
+
+Revision B is the metal-only respin of this revision. Its ports and timing are the same, and it differs in exactly
+two ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Revision B
+   * - Zero sum
+     - An ADD or SUB whose exact result is zero takes the plus sign C, whatever the sign of a. A result that
+       overflows to zero digits keeps the sign of the exact sum.
+   * - CONTROL bit 1
+     - ``divide_millicode``, read and write, reset 0, cleared by a core reset like bit 0.
+   * - DIV and REM while bit 1 is set
+     - Completion with status 5 (millicode assist), condition code 0 and ``complete_write`` low. Nothing is
+       written and the divider does not start. A data exception still gives status 1, and a zero divisor gives
+       status 5.
+
+The bit is read when the divide reaches its operand stage, two edges after its start, so a test changes it only
+while STATUS reads ``idle``. A divide accepted while another divide is queued or running waits in the queue as in
+this revision, and then completes seven edges after its blanked start slot. Millicode divides that follow each other
+closely therefore complete at the queue's pace rather than every cycle.

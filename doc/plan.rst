@@ -747,8 +747,11 @@ Divide to millicode
 In the next revision bit 1 of CONTROL sends DIV and REM to millicode. Such an operation completes through the
 single-cycle pipeline with status 5 (millicode assist), writes nothing, gives condition code 0 and never starts the
 divider. A data exception still takes priority. This revision provides the reserved bit, which reads zero, the
-CONTROL write strobe in the ``clk`` domain, the divide early-completion path and status code 5. The new bit's flop
-is a spare scan flop joined to the nearest clock leaf and scan chain.
+divide early-completion path and status code 5. The new bit's flop is a spare scan flop joined to the nearest clock
+leaf and scan chain. The RTL also registers ``csr_wdata[1]`` through the port and access registers, but nothing
+reads those two flops, so the floorplan's dead-logic removal takes them out of the layout. Revision B rebuilds them
+from two more spare flops on ``service_clk`` leaves, and decodes the CONTROL write from the access registers, since
+the write strobe of this revision is merged into the logic of bit 0.
 
 Verification
 ------------

@@ -160,12 +160,27 @@ def check_slvt(logic):
         fail(f"SLVT share {100 * share:.1f}% is above {100 * SLVT_LIMIT:.0f}%")
 
 
+def in_use(inst):
+    # a spare gate or flop that an ECO connected drives a load; tie cells
+    # drive the spare inputs and stay spare
+    if inst.getMaster().getName().startswith("TIE"):
+        return False
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.isOutputSignal() and net and any(load.isInputSignal() for load in net.getITerms()):
+            return True
+    return False
+
+
 def check_spares(cells, logic, block):
     scale = block.getDbUnitsPerMicron()
     clusters = {}
+    used = 0
     for inst in cells:
         found = SPARE.match(inst.getName())
-        if found:
+        if found and in_use(inst):
+            used += 1
+        elif found:
             clusters.setdefault(found[1], []).append(inst)
     if not clusters:
         fail("no spare cells")
@@ -200,7 +215,7 @@ def check_spares(cells, logic, block):
     distance, name, cluster = farthest
     print(f"spares: {len(clusters)} clusters, {spare_area / scale ** 2:.1f} um2 or {100 * share:.2f}% of the "
           f"standard-cell area (at least {100 * SPARE_SHARE:.0f}%), farthest cell {name} at {distance:.1f} um "
-          f"from cluster {cluster} (at most {SPARE_REACH:.0f} um)")
+          f"from cluster {cluster} (at most {SPARE_REACH:.0f} um), {used} spare cells in use")
     if share < SPARE_SHARE:
         fail(f"spare area {100 * share:.2f}% of the standard-cell area is below {100 * SPARE_SHARE:.0f}%")
     if beyond:
