@@ -169,7 +169,7 @@ $(REVB_RESULTS)/1_2_yosys.v: $(STAMPS)/revb_synth
 	$(REVB_ORFS) synth
 
 $(STAMPS)/revb_eco: $(RESULTS)/6_final.odb FORCE
-	$(call stamp,eco/revb.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc)
+	$(call stamp,eco/revb.tcl flow/eco_route.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc)
 
 $(REVB_RESULTS)/6_final.odb: $(STAMPS)/revb_eco
 	mkdir -p $(WORK)/logs/asap7/pdu/revb $(WORK)/reports/asap7/pdu/revb $(REVB_RESULTS)
@@ -178,6 +178,11 @@ $(REVB_RESULTS)/6_final.odb: $(STAMPS)/revb_eco
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb
 	$(REVB_ORFS) do-gds
+
+# setup and hold of the worst path through each net that the change made
+.PHONY: revb-paths
+revb-paths: $(REVB_RESULTS)/6_final.odb
+	$(REVB_ORFS) run RUN_SCRIPT=eco/revb_paths.tcl RUN_LOG_NAME_STEM=revb_paths | grep -E '^revb path|MET|VIOLATED'
 
 # the two revisions differ only in metal and via layers from M1 up
 .PHONY: compare-gds compare-gds-bad
@@ -350,7 +355,10 @@ FINAL_RESULTS ?= $(RESULTS)
 FINAL_PREFIX ?=
 
 .PHONY: signoff signoff-reva final-checks
-signoff: signoff-reva revb-signoff
+signoff:
+	@$(MAKE) --no-print-directory signoff-reva; reva=$$?; \
+		$(MAKE) --no-print-directory revb-signoff; revb=$$?; \
+		test $$reva -eq 0 -a $$revb -eq 0
 
 signoff-reva: gds
 	@mkdir -p build

@@ -3,13 +3,15 @@ skink-PDU Integration Notes
 
 The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are
 given in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. The
-figures below come from run r09 and are estimates wherever they include the register-file macro, which has a
-typical-only model.
+figures below come from run r09, which r10 repeated exactly, and are estimates wherever they include the
+register-file macro, which has a typical-only model. Revision B (run r11) has the same outline, pins, cells and
+places, and differs in metal and vias only.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``:
+``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make revb-views`` those of
+revision B into ``build/views_revb``:
 
 .. list-table::
    :header-rows: 1
@@ -72,3 +74,11 @@ Spare cells
 38 clusters of spare cells, 3.41% of the cell area, cover the block so that every cell lies within 27.4 um of one.
 Each holds sets of a scan flop and eight gates with tied inputs, for metal-only changes. The next revision's two
 changes are planned on them (*skink-PDU Specification*, section Late changes designed in).
+
+Revision B
+----------
+
+Revision B changes no port, budget or supply. Its scan chains differ: chain 1 holds 636 flops with the new CONTROL
+bit, and chain 7 holds 26 with the two new flops of the register port. 29 spare gates and 3 spare flops are used,
+and 3.37% of the cell area stays spare.
+

@@ -296,7 +296,10 @@ if {$wdata eq "NULL"} {
   set wdata [odb::dbNet_create $block {csr_wdata[1]}]
   [$block findBTerm {csr_wdata[1]}] connect $wdata
 }
-[$new_port_flop findITerm D] connect $wdata
+# every input reaches its logic through a buffer, which the flow gave every
+# port that had a load
+set wdata_point [centre [$block findBTerm {csr_wdata[1]}]]
+[$new_port_flop findITerm D] connect [gate BUFx2 $wdata_point [list $wdata]]
 set service_request_n [[$service_request_flop findITerm QN] getNet]
 set service_request [gate INVx1 $csr_point [list $service_request_n]]
 set access_next [gate OAI22x1 $csr_point [list $service_request_n $access_n $service_request $port_n]]
@@ -450,55 +453,21 @@ foreach net [$block getNets] {
 utl::info FLW 814 "$rerouted nets are new or have changed pins and are routed again"
 global_route -end_incremental
 
-# the detailed router routes every net that has guides, so only the changed
-# nets keep theirs, and the others are saved for the retry below
-set saved_guides [dict create]
-foreach net $kept {
-  dict set saved_guides [$net getName] [lmap guide [$net getGuides] {
-    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]
-  }]
-  $net clearGuides
-}
-
-# the router can stop on a pin that has lost its access point (DRT-1231),
-# also on a net that the change left alone. that net's wires go and its
-# guides come back, and the router runs again.
-set log_file $::env(LOG_DIR)/6_0_revb.log
-set reopened {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_revb_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  set handle [open $log_file]
-  set log [read $handle]
-  close $handle
-  set found 0
-  foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getName] in $reopened} {
-      continue
-    }
-    set net [$iterm getNet]
-    lappend reopened [$net getName]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    foreach guide [dict get $saved_guides [$net getName]] {
-      odb::dbGuide_create $net {*}$guide
-    }
-    incr found
-  }
-  if {!$found || $attempt >= 4} {
-    error "detailed route of the change failed: $message"
-  }
-  utl::info FLW 816 "attempt $attempt stopped on a pin without access; $found more nets are routed again"
-}
+source flow/eco_route.tcl
+eco_detailed_route $kept $::env(LOG_DIR)/6_0_revb.log $::env(REPORTS_DIR)/6_0_revb_drc.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets after the change"
 }
 check_placement
 
+# the constraints are read again, because the written copy of revision A
+# lists its registers by name and so lacks the new ones. the port budgets
+# follow the tree's mean arrival, estimated as after the tree was built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PDU_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/../base/6_final.sdc $::env(RESULTS_DIR)/6_final.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
