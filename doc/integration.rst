@@ -4,7 +4,7 @@ skink-PDU Integration Notes
 The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are
 given in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. The
 figures below come from run r09, which r10 repeated exactly, and are estimates wherever they include the
-register-file macro, which has a typical-only model. Revision B (run r11) has the same outline, pins, cells and
+register-file macro, which has a typical-only model. Revision B (run r12) has the same outline, pins, cells and
 places, and differs in metal and vias only.
 
 Views

@@ -100,6 +100,33 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router, 0 judged DRC in 52 of 260 windows (20,743 stock markers)
      - 7,430 um\ :sup:`2` of cells, 51.25% of core less keep-out
+   * - r10
+     - ef43051, clean checkout, ``make signoff``
+     - GDS, whole sign-off run (PASS), own checks
+     - +22.0
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows (20,743 stock markers)
+     - 7,430 um\ :sup:`2` of cells, equal to r09
+   * - r11
+     - revision B, e9370fe on r10's layout
+     - ECO, GDS, whole sign-off run (FAIL: ``csr_wdata[1]`` unbuffered)
+     - met, figure not kept
+     - 0
+     - met, figure not kept
+     - n/a (incremental)
+     - 0 router
+     - 28 spare gates and 3 spare flops connected
+   * - r12
+     - revision B, e1efa73 on r10's layout
+     - ECO, GDS, whole sign-off run (PASS), own checks, GDS comparison
+     - +21.8
+     - 0
+     - +8.5
+     - n/a (incremental)
+     - 0 router, 0 judged DRC in 52 of 260 windows (20,750 stock markers)
+     - 7,430 um\ :sup:`2` of cells, 29 spare gates and 3 spare flops connected
 
 Records
 -------
@@ -111,3 +138,4 @@ Records
 - ``r05_first_route_and_signoff.rst``: the first detailed route, GDS and whole sign-off run, and the route ECO.
 - ``r06_r07_frozen_rtl.rst``: the recomputed outline, the macro early branch and the frozen RTL to GDS.
 - ``r08_r09_clean_rebuild_margins.rst``: the clean rebuild, and the repair margins that close setup and slew.
+- ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, and revision B by spare-cell ECO.

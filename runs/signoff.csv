@@ -17,3 +17,21 @@ pdu,setup_slack_ns,0.022023
 pdu,synth_cells,57996
 pdu,timed_endpoints,21028
 pdu,wire_length_um,494116
+pdu-revb,bench_add_latency_cycles,7
+pdu-revb,bench_alu_ops_per_kcycle,1000
+pdu-revb,bench_cycles,7275
+pdu-revb,bench_div_cycles,64
+pdu-revb,bench_mul_cycles,19
+pdu-revb,cell_area_um2,7429.71
+pdu-revb,core_area_um2,23813.2
+pdu-revb,die_area_um2,25194.2
+pdu-revb,excepted_endpoints,48
+pdu-revb,exceptions,14
+pdu-revb,hold_slack_ns,0.008549
+pdu-revb,max_delays_ns,1
+pdu-revb,period_ns,1.0667
+pdu-revb,power_mw,42.9868
+pdu-revb,setup_slack_ns,0.021849
+pdu-revb,synth_cells,58212
+pdu-revb,timed_endpoints,21040
+pdu-revb,wire_length_um,494535

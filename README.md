@@ -5,34 +5,37 @@ flat block (`pdu`) in ASAP7 at 937.5 MHz. It adds, subtracts, multiplies, divide
 and compares signed 31-digit BCD numbers held in 128-bit registers, with condition codes and invalid-digit
 exceptions. Operations arrive on a valid/ready issue link, results leave on the completion link, and 128 registers
 live in 16 two-port 128 x 64 macros. A register port on an asynchronous 200 MHz service clock reaches the control
-and status registers.
+and status registers. Revision B, a metal-only respin of at most 30 gates per change, gives a zero sum the plus sign
+and adds a CONTROL bit that sends divides to millicode.
 
 ![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
-The picture and the figures below come from run r09: the RTL of commit a7be895 (RTL freeze) taken to GDS with the
-flow of commit e692fd3, from the placement of the clean rebuild r08, and the whole `signoff run --record` on it,
-which gave **SIGNOFF PASS**. The project's own checks passed on the same layout.
+The picture and the figures below come from run r10, a `make signoff` of commit ef43051 from a clean checkout that
+rebuilt revision A to GDS and gave **SIGNOFF PASS**, and from run r12, revision B made from r10's layout by the
+spare-cell ECO of commit e1efa73, which gave **SIGNOFF PASS** under its own configuration with the same limits.
+The project's own checks passed on both layouts.
 
-| Target | Specification | Measured (r09) | Source |
-|---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +22.0 ps; TT +304, FF +366 ps | `signoff` slack |
-| Hold at FF | 8 ps uncertainty | +9.7 ps (functional and shift) | `signoff` slack |
-| Slew | the library's 0.32 ns | 0.293 ns worst at SS | `signoff` electrical |
-| Add latency | 7 cycles | 7 | bench, `test=workload` |
-| Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | bench, `test=workload` |
-| Multiply spacing | at most 32 cycles | 19 | bench, `test=workload` |
-| Divide spacing | at most 66 cycles | 64 | bench, `test=workload` |
-| Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | `signoff` size |
-| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | `make check-layout` |
-| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | `make check-layout` |
-| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
-| SLVT share | at most 35% of cells | 14.1% | `make check-layout` |
-| Static IR drop | within 2% per rail | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
-| Spare cells | 2% of cell area, every cell within 30 um | 3.41% in 38 clusters, farthest cell 27.4 um | `make check-layout` |
-| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 40.3 to 61.9 ps ahead | `make clock-arrival` |
-| Port register skew | at most 40 ps per interface at SS | 1.4 to 22.7 ps | `make clock-arrival` |
-| Coverage | 90% of lines and branches | 100% and 100% | `make check` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | `make check` |
+| Target | Specification | Revision A (r10) | Revision B (r12) | Source |
+|---|---|---|---|---|
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
+| Hold at FF | 8 ps uncertainty | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
+| Slew | the library's 0.32 ns | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
+| Add latency | 7 cycles | 7 | 7 | bench, `test=workload` |
+| Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
+| Multiply spacing | at most 32 cycles | 19 | 19 | bench, `test=workload` |
+| Divide spacing | at most 66 cycles | 64 | 64 | bench, `test=workload` |
+| Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `eco/revb.tcl` |
+| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | unchanged | `make check-layout` |
+| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
+| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
+| SLVT share | at most 35% of cells | 14.1% | 14.1% | `make check-layout` |
+| Static IR drop | within 2% per rail | 0.68% (4.7 mV) at 43.0 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
+| Spare cells | 2% of cell area, every cell within 30 um | 3.41% in 38 clusters, farthest cell 27.4 um | 3.37% in 38 clusters, farthest cell 27.4 um, with 29 gates and 3 flops used | `make check-layout` |
+| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 40.3 to 61.9 ps ahead | 40.4 to 62.0 ps ahead | `make clock-arrival` |
+| Port register skew | at most 40 ps per interface at SS | 1.4 to 22.7 ps | 2.0 to 22.7 ps | `make clock-arrival` |
+| Metal-only respin | the two GDS differ only in metal and via layers | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `signoff` frozen |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `make check`, `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | 96.7% and 95% (draw 1) | `signoff` mutants |
 
 Every timing and power figure that includes a macro rests on its typical-only model (derated 10%) and is an
 estimate.
@@ -44,38 +47,66 @@ The RTL is frozen at commit a7be895. Its synthesis (run r07) gives 6,704.8 um<su
 growth of 1.14 measured from synthesis to global route, 51% utilization in a 3:2 outline gives a die of
 194.4 x 129.6 um and a core of 190.08 x 125.28 um. Changes after the freeze go through the ECO flow.
 
+## Revision B
+
+Revision B is made on the routed database of revision A, whose RTL, flow and layout stay as they are.
+`eco/revb.patch` changes the RTL and the bench, and make applies it to a copy in `build/revb`. The patched RTL is
+synthesized as revision A was, for the equivalence check. `eco/revb.tcl` connects spare cells in revision A's final
+database, routes the changed nets again and writes a database from which the flow's final report and GDS steps run.
+`signoff/pdu_revb.toml` signs it off with the same limits, and its `[frozen]` table holds it to revision A's cells,
+places, base layers, ports and outline.
+
+| Change | Spare cells | Where |
+|---|---|---|
+| Preferred zero sign | 2 gates (INVx1, NAND2x1) | the sign-of-a input of the E3 sign select, from the clusters beside it |
+| Divide to millicode | 27 gates and 3 flops | CONTROL bit 1, the status code, the divide start, the CONTROL decode and read-back, and the port and access registers of `csr_wdata[1]` with its input buffer |
+
+The RTL of revision A registers `csr_wdata[1]` for the new bit, but nothing reads those two flops, so the
+floorplan's dead-logic removal took them out of the layout. Two spare flops on `service_clk` leaves rebuild them. The
+three spare flops take the names of their registers (`u_csr.data_port[1]`, `u_csr.access_data[1]`,
+`u_csr.divide_millicode`), so that the constraints and the crossing checks find them, and the `[frozen]` table
+allows exactly that rename.
+
 ## Status
 
-Passed in the whole `signoff` run of r09, in both modes (`func`, `shift`) at the slow, typical and fast corners:
+Both revisions pass the whole `signoff` run, in both modes (`func`, `shift`) at the slow, typical and fast corners:
 function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), structure,
 crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (on the 52
 of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing metal and vias (the
 kit has no LVS deck), parasitics, setup, hold, slew and capacitance, clocks, constraints and exceptions, power and
-static IR drop, and the goals. The project's own checks pass on the final layout: utilization, keep-out, SLVT share,
-spares, clock arrival, the scan shift simulation of every chain and the four-state simulation. `signoff/pending` is
-empty.
+static IR drop, and the goals. Revision B also passes the frozen check against revision A. The project's own checks
+pass on both final layouts: utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of
+every chain and the four-state simulation, and for revision B the GDS comparison with revision A.
+`signoff/pending` is empty.
 
-`make signoff` ran in one piece from a clean checkout of commit b4b3162 (run r08, 162 minutes). It rebuilt r07's
-layout exactly and gave SIGNOFF OPEN, with the setup and slew misses that commit e692fd3 then closed
-(`runs/r08_r09_clean_rebuild_margins.rst`). r09 reused r08's placement, whose inputs that commit left unchanged.
+`make signoff` ran in one piece from a clean checkout of commit ef43051 (run r10, 87 minutes with 8 threads) and gave
+SIGNOFF PASS for revision A, with every figure equal to that of r09 (`runs/r10_r12_rebuild_and_revision_b.rst`).
+That commit had no revision B. `make signoff` now goes on to build and sign off revision B, and that whole sequence
+has not yet run from a clean checkout: r11 and r12 ran `make revb` on r10's layout in the working build.
 
 Open:
 - The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
   `runs/r01_first_synthesis.rst`).
 - The sign-off limits give the planned size as 96,000 cells, twice the specification's 48,000, and no port budget
-  for the scan ports, `issue_ready` or any port in shift mode. `signoff/pdu.toml` adds those as the specification
-  gives them.
+  for the scan ports, `issue_ready` or any port in shift mode. `signoff/pdu_common.toml` adds those as the
+  specification gives them, for both revisions.
 - Mutants: survivors 16 and 102 of the first draw and 90 of the second are equivalent by analysis (their proofs time
   out): 16 changes a digit choice that the final correction undoes, 102 needs a start in a write-back slot, which the
-  sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low.
-- Two metal-only changes for the next revision (preferred zero sign, divide to millicode) are provided for in this
-  revision but not yet built.
+  sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low. In revision B the same
+  two mutants of the first draw survive, numbered 16 and 101 there.
+- A comment in `rtl/pdu_csr.sv` says that the flop for bit 1 is kept in this revision. Synthesis keeps it, but the
+  layout does not (above). The RTL is frozen, so the comment stays, and revision B's patch removes it.
+- The reference model and `tests/cases/ops.hex` follow revision A. Revision B's bench changes the vectors' expected
+  sign of an exact zero sum, and its own reference gives the rest.
+- The interface leaves open at which edge an operation in flight sees a change of CONTROL bit 1, so the bench
+  changes it only while the unit is idle.
 - The route ECO (`make route-eco`) is outside the flow. Its incremental route did not converge on r07's database
-  (`runs/r06_r07_frozen_rtl.rst`), and r09 needed no ECO.
+  (`runs/r06_r07_frozen_rtl.rst`), and r09 needed no ECO. Its retry on DRT-1231, now shared with revision B's script
+  in `flow/eco_route.tcl`, was never needed by revision B.
 - The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
   clock arrival) by path, so they are read from the repository's root on a machine with that command.
-- CI took 31 to 37 minutes on a clean clone against an aim of 20, and 46 minutes with two flow runs beside it. The
-  flow through placement takes most of it, with the function checks running beside it.
+- CI took 22 minutes on a clean clone of commit ef43051 with r10 running beside it, against an aim of 20. The flow
+  through placement takes most of it, with the function checks running beside it.
 
 ## Use
 
@@ -98,8 +129,12 @@ missing.
 | `make check` | bench, coverage and mutants under `signoff` |
 | `make model` | the reference model's self-test |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes |
-| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
-| `make views` | hand-off views in `build/views`: GDS, abstract LEF, netlist, SPEF, constraints by mode, and a Liberty model for each corner (without the ports' driving cell) |
+| `make signoff` | both revisions: `make signoff-reva`, then `make revb-signoff` |
+| `make signoff-reva` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
+| `make revb`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
+| `make revb-paths` | setup and hold of the worst path through each net that revision B made |
+| `make compare-gds` | the two revisions' GDS differ only in metal and via layers from M1 up |
+| `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, SPEF, constraints by mode, and a Liberty model for each corner (without the ports' driving cell) |
 | `make route-eco` | repair on the extracted parasitics of the routed design and incremental routing, outside the flow |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
@@ -121,7 +156,8 @@ missing.
 | `tb/` | self-checking top-level bench |
 | `model/` | reference model and the generator of `tests/cases/ops.hex` |
 | `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the route ECO |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `eco/` | revision B: the RTL and bench patch, the spare-cell ECO script and its path report |
+| `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and maps |
 | `doc/` | specification, interface, integration notes, design review, pictures |
 | `runs/` | the table of runs, a record of each that decided something, and the sign-off figures |
