@@ -120,8 +120,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # each corner, netlist, parasitics and the constraints by mode
 # (make revb-views does the same for revision B into build/views_revb)
 VIEWS = build/views
-VIEWS_RESULTS = $(RESULTS)
-VIEWS_ORFS = $(ORFS)
+VIEWS_VARIANT = base
+VIEWS_RESULTS = $(WORK)/results/asap7/pdu/$(VIEWS_VARIANT)
+VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT)
 
 .PHONY: views revb-views
 views: $(VIEWS_RESULTS)/6_final.gds
@@ -147,7 +148,7 @@ revb: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/1_2_yosys.v
 revb-source: $(REVB)/design.json
 
 revb-views: $(REVB_RESULTS)/6_final.gds
-	$(MAKE) --no-print-directory views VIEWS=build/views_revb VIEWS_RESULTS=$(REVB_RESULTS) VIEWS_ORFS='$(REVB_ORFS)'
+	$(MAKE) --no-print-directory views VIEWS=build/views_revb VIEWS_VARIANT=revb
 
 $(STAMPS)/revb_source: FORCE
 	$(call stamp,eco/revb.patch design.json $(RTL_FILES) tb/pdu_tb.sv)

@@ -121,6 +121,8 @@ grew to 636 flops with CONTROL bit 1, and chain 7 to 26 with the two port flops.
 difference below M1 in 18 base layers, 189 cells and 151,540 placements, and ``make compare-gds-bad`` showed it
 failing on a copy with one NAND2 moved by a placement site.
 
+``make revb-views`` wrote revision B's views from r12's layout. In its Liberty models ``complete_valid`` leaves
+474 ps after the clock at SS and 275 ps at FF, as in revision A's.
+
 Not run: ``make signoff`` with revision B from a clean checkout. r11 and r12 reused r10's layout, whose inputs are
-unchanged since ef43051, and revision B's own steps ran in the working build. Revision B's views (``make revb-views``)
-were not written.
+unchanged since ef43051, and revision B's own steps ran in the working build.
