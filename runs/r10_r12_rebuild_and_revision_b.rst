@@ -1,4 +1,4 @@
-r10 to r12: clean rebuild at sign-off, and revision B
+r10 to r13: clean rebuild at sign-off, and revision B
 =====================================================
 
 r10 ran ``make signoff`` in one piece from a clean checkout of commit ef43051 on a new machine, with 8 threads and
@@ -124,5 +124,23 @@ failing on a copy with one NAND2 moved by a placement site.
 ``make revb-views`` wrote revision B's views from r12's layout. In its Liberty models ``complete_valid`` leaves
 474 ps after the clock at SS and 275 ps at FF, as in revision A's.
 
-Not run: ``make signoff`` with revision B from a clean checkout. r11 and r12 reused r10's layout, whose inputs are
-unchanged since ef43051, and revision B's own steps ran in the working build.
+r11 and r12 reused r10's layout, whose inputs are unchanged since ef43051, and revision B's own steps ran in the
+working build. r13 then ran ``make signoff`` in one piece from a clean checkout of commit 65ccdfb, which holds r12's
+ECO and recorded figures. It took 122 minutes with 8 threads, and gave::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pdu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  scan-shift-sim
+    PASS  four-state-sim
+    PASS  check-layout
+    PASS  clock-arrival
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS pdu-revb: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  revb-scan-shift-sim
+    PASS  revb-four-state-sim
+    PASS  revb-check-layout
+    PASS  revb-clock-arrival
+    PASS  revb-compare-gds
+
+Revision B's figures came out equal to r12's (setup +21.8 ps, hold +8.5 ps, 7,429.7 um\ :sup:`2`, 494,535 um of
+wire).

@@ -127,6 +127,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - n/a (incremental)
      - 0 router, 0 judged DRC in 52 of 260 windows (20,750 stock markers)
      - 7,430 um\ :sup:`2` of cells, 29 spare gates and 3 spare flops connected
+   * - r13
+     - 65ccdfb, clean checkout, ``make signoff`` of both revisions
+     - both revisions to GDS, whole sign-off runs (PASS, PASS), own checks, GDS comparison
+     - +22.0 and +21.8
+     - 0
+     - +9.7 and +8.5
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows
+     - equal to r10 and r12
 
 Records
 -------
@@ -138,4 +147,4 @@ Records
 - ``r05_first_route_and_signoff.rst``: the first detailed route, GDS and whole sign-off run, and the route ECO.
 - ``r06_r07_frozen_rtl.rst``: the recomputed outline, the macro early branch and the frozen RTL to GDS.
 - ``r08_r09_clean_rebuild_margins.rst``: the clean rebuild, and the repair margins that close setup and slew.
-- ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, and revision B by spare-cell ECO.
+- ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, revision B by spare-cell ECO, and r13.

@@ -13,7 +13,8 @@ and adds a CONTROL bit that sends divides to millicode.
 The picture and the figures below come from run r10, a `make signoff` of commit ef43051 from a clean checkout that
 rebuilt revision A to GDS and gave **SIGNOFF PASS**, and from run r12, revision B made from r10's layout by the
 spare-cell ECO of commit e1efa73, which gave **SIGNOFF PASS** under its own configuration with the same limits.
-The project's own checks passed on both layouts.
+The project's own checks passed on both layouts. Run r13, a `make signoff` of commit 65ccdfb from a clean checkout,
+rebuilt both revisions with the same figures and gave SIGNOFF PASS for each.
 
 | Target | Specification | Revision A (r10) | Revision B (r12) | Source |
 |---|---|---|---|---|
@@ -79,10 +80,10 @@ pass on both final layouts: utilization, keep-out, SLVT share, spares, clock arr
 every chain and the four-state simulation, and for revision B the GDS comparison with revision A.
 `signoff/pending` is empty.
 
-`make signoff` ran in one piece from a clean checkout of commit ef43051 (run r10, 87 minutes with 8 threads) and gave
-SIGNOFF PASS for revision A, with every figure equal to that of r09 (`runs/r10_r12_rebuild_and_revision_b.rst`).
-That commit had no revision B. `make signoff` now goes on to build and sign off revision B, and that whole sequence
-has not yet run from a clean checkout: r11 and r12 ran `make revb` on r10's layout in the working build.
+`make signoff` ran in one piece from a clean checkout of commit 65ccdfb (run r13, 122 minutes with 8 threads). It
+built revision A to GDS, signed it off, made revision B on that layout and signed it off, and every own check passed.
+Both verdicts were SIGNOFF PASS, and both record checks found the figures of r10 and r12 again
+(`runs/r10_r12_rebuild_and_revision_b.rst`). The commits after 65ccdfb change documents and `make views` only.
 
 Open:
 - The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
@@ -105,8 +106,9 @@ Open:
   in `flow/eco_route.tcl`, was never needed by revision B.
 - The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
   clock arrival) by path, so they are read from the repository's root on a machine with that command.
-- CI took 22 minutes on a clean clone of commit ef43051 with r10 running beside it, against an aim of 20. The flow
-  through placement takes most of it, with the function checks running beside it.
+- CI took 22 and 25 minutes on clean clones of commits ef43051 and 65ccdfb, each with a `make signoff` running
+  beside it, against an aim of 20. The flow through placement takes most of it, with the function checks running
+  beside it.
 
 ## Use
 
