@@ -107,7 +107,7 @@ Open:
 - The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
   clock arrival) by path, so they are read from the repository's root on a machine with that command.
 - CI took 22 and 25 minutes on clean clones of commits ef43051 and 65ccdfb, each with a `make signoff` running
-  beside it, against an aim of 20. The flow through placement takes most of it, with the function checks running
+  beside it, and 21 minutes alone on commit 64add5a, against an aim of 20. The flow through placement takes most of it, with the function checks running
   beside it.
 
 ## Use
