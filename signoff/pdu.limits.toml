@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# a ceiling at twice the planned 48,000 cells, not the plan itself
 cells = 96000
 
 [limits]
@@ -89,3 +90,9 @@ max = 32
 [[goal]]
 figure = "bench_div_cycles"
 max = 66
+
+# the outline fixed at RTL freeze: a 3:2 die of 194.4 x 129.6 um, which the
+# frozen design's measured area fills to 51% of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 25200
