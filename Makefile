@@ -100,15 +100,6 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# repair on the extracted parasitics of the routed design, then incremental
-# routing of what it changed. it replaces 5_route.odb, so that make final
-# and make gds follow it. it is not yet part of the flow, because its router
-# did not converge on the final design (run r07).
-.PHONY: route-eco
-route-eco: $(RESULTS)/5_route.odb
-	$(ORFS) run RUN_SCRIPT=flow/route_extract.tcl RUN_LOG_NAME_STEM=5_4_route_extract
-	$(ORFS) run RUN_SCRIPT=flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco
-
 $(RESULTS)/6_final.odb: $(STAMPS)/final
 	$(ORFS) clean_finish
 	$(ORFS) do-final

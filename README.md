@@ -101,9 +101,8 @@ Open:
   sign of an exact zero sum, and its own reference gives the rest.
 - The interface leaves open at which edge an operation in flight sees a change of CONTROL bit 1, so the bench
   changes it only while the unit is idle.
-- The route ECO (`make route-eco`) is outside the flow. Its incremental route did not converge on r07's database
-  (`runs/r06_r07_frozen_rtl.rst`), and r09 needed no ECO. Its retry on DRT-1231, now shared with revision B's script
-  in `flow/eco_route.tcl`, was never needed by revision B.
+- `flow/eco_route.tcl` retries revision B's detailed route on DRT-1231 (a pin without an access point). Revision B
+  has never needed the retry, so that branch has not run.
 - The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
   clock arrival) by path, so they are read from the repository's root on a machine with that command.
 - CI took 22 and 25 minutes on clean clones of commits ef43051 and 65ccdfb, each with a `make signoff` running
@@ -137,7 +136,6 @@ missing.
 | `make revb-paths` | setup and hold of the worst path through each net that revision B made |
 | `make compare-gds` | the two revisions' GDS differ only in metal and via layers from M1 up |
 | `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, SPEF, constraints by mode, and a Liberty model for each corner (without the ports' driving cell) |
-| `make route-eco` | repair on the extracted parasitics of the routed design and incremental routing, outside the flow |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
@@ -157,7 +155,7 @@ missing.
 | `sim/` | two-port model of the register-file macro |
 | `tb/` | self-checking top-level bench |
 | `model/` | reference model and the generator of `tests/cases/ops.hex` |
-| `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the route ECO |
+| `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the ECO's detailed route |
 | `eco/` | revision B: the RTL and bench patch, the spare-cell ECO script and its path report |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
 | `scripts/` | the project's own checks and maps |
