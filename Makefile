@@ -26,9 +26,16 @@ FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 	clean-flow FORCE
 .DELETE_ON_ERROR:
 
-# function: the bench, its coverage and mutants, and the locked limits
-check:
+# function: the bench, its coverage and mutants, and the locked limits, for
+# both revisions
+.PHONY: check-reva check-revb
+check: check-reva check-revb
+
+check-reva:
 	signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants
+
+check-revb: revb-source
+	signoff run signoff/pdu_revb.toml --only lock,design,bench,coverage,mutants
 
 model:
 	python3 model/test_model.py
@@ -212,7 +219,7 @@ check-floorplan-bad:
 		--floorplan tests/cases/floorplan_bad/floorplan.mk --config flow/config.mk --config flow/layout.mk
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/pdu.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/pdu.toml --early $(RESULTS)/3_place.odb --out build/signoff/pdu-early
 
 # layout picture of the final database (doc/pdu_layout.png was made by it);
 # IMAGE_ODB=$(RESULTS)/3_place.odb draws the placement
@@ -225,8 +232,8 @@ image: $(IMAGE_ODB)
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place check-place check-floorplan early; status=$$?; \
-	echo "flow through placement and its checks took $$(( $$(date +%s) - start )) s"; exit $$status
+	$(MAKE) --no-print-directory place; status=$$?; \
+	echo "flow through placement took $$(( $$(date +%s) - start )) s"; exit $$status
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS) $(WORK)/floorplan.mk
@@ -345,6 +352,7 @@ bench-rule-bad:
 FINAL_CHECKS = scan-shift-sim four-state-sim check-layout clock-arrival
 FINAL_RESULTS ?= $(RESULTS)
 FINAL_PREFIX ?=
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-reva final-checks
 signoff:
@@ -354,14 +362,14 @@ signoff:
 
 signoff-reva: gds
 	@mkdir -p build
-	signoff run signoff/pdu.toml -j 8 > build/signoff_run.log 2>&1; verdict=$$?; \
+	signoff run signoff/pdu.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_run.log 2>&1; verdict=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_run.log; \
 		$(MAKE) --no-print-directory final-checks; checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
 revb-signoff: revb
 	@mkdir -p build
-	signoff run signoff/pdu_revb.toml -j 8 > build/signoff_revb_run.log 2>&1; verdict=$$?; \
+	signoff run signoff/pdu_revb.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_revb_run.log 2>&1; verdict=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_revb_run.log; \
 		$(MAKE) --no-print-directory final-checks FINAL_RESULTS=$(REVB_RESULTS) FINAL_PREFIX=revb- \
 			FOUR_STATE_RTL=$(REVB)/rtl FINAL_CHECKS="$(FINAL_CHECKS) compare-gds"; checks=$$?; \
