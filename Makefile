@@ -244,6 +244,12 @@ clean-flow:
 density-map: $(RESULTS)/3_place.odb
 	openroad -python -exit scripts/density_map.py --odb $(RESULTS)/3_place.odb --png build/pdu_density.png --scale 8
 
+# final placement coloured by unit (doc/pdu_units.png was made by it)
+.PHONY: unit-map
+unit-map: $(RESULTS)/6_final.odb
+	openroad -python -exit -threads 4 scripts/unit_map.py --odb $(RESULTS)/6_final.odb --boxes build/pdu_units.json
+	$(PYTHON_EXE) scripts/unit_map_draw.py build/pdu_units.json build/pdu_units.png
+
 # own checks
 OWN_CHECKS = build/own_checks
 SCAN_ODB ?= $(RESULTS)/3_place.odb

@@ -146,6 +146,7 @@ missing.
 | `make image` | the layout picture (`doc/pdu_layout.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
+| `make unit-map` | the final placement coloured by unit (`doc/pdu_units.png` was made by it) |
 
 `build/` holds every result; make it a link to a folder outside the checkout to keep results between clones.
 
