@@ -12,6 +12,8 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--boxes", required=True, help="class boxes for scripts/unit_map_draw.py")
 parser.add_argument("--unmatched", type=float, default=0.01,
                     help="largest share of logic cells that may match no unit")
+parser.add_argument("--span", action="append", default=[], metavar="PREFIX",
+                    help="also print where the cells named PREFIX* lie")
 args = parser.parse_args()
 
 # units by instance name
@@ -169,6 +171,7 @@ area = collections.Counter()
 weighted_x = collections.Counter()
 weighted_y = collections.Counter()
 spans = collections.defaultdict(list)
+named_points = []
 unplaced = collections.Counter()
 for inst, unit in label.items():
     if not inst.isPlaced():
@@ -180,7 +183,9 @@ for inst, unit in label.items():
     area[unit] += cell_area
     weighted_x[unit] += cell_area * (box.xMin() + box.xMax()) / 2 / dbu
     weighted_y[unit] += cell_area * (box.yMin() + box.yMax()) / 2 / dbu
-    spans[unit].append(((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu, cell_area))
+    point = ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu, cell_area)
+    spans[unit].append(point)
+    named_points.append((inst, point))
 
 keepout = []
 for blockage in block.getBlockages():
@@ -238,6 +243,15 @@ print(f"{len(orphans)} of {logic} logic cells ({share:.2%}) match no unit; "
       f"{left_out} taps, fill and decap left out")
 for inst in orphans[:10]:
     print(f"no unit: {inst.getName()} ({inst.getMaster().getName()})")
+
+# named groups on request
+for prefix in args.span:
+    points = [point for inst, point in named_points if inst.getName().startswith(prefix)]
+    if not points:
+        failures.append(f"no placed cell named {prefix}*")
+        continue
+    print(f"{prefix}*: {len(points)} cells, x {quantile(points, 0, 0.05):.1f} to {quantile(points, 0, 0.95):.1f}, "
+          f"y {quantile(points, 1, 0.05):.1f} to {quantile(points, 1, 0.95):.1f}")
 
 # pins by interface
 for prefix in ("issue_", "load_", "store_", "complete_", "csr_", "scan_"):
