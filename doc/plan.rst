@@ -724,6 +724,178 @@ cluster would give 151 um\ :sup:`2`, so every cluster holds six sets (5.16 um\ :
 all. Spare inputs are tied, their outputs float, and their flops are left free for the clock tree. One cluster is
 placed within 10 um of the adder's E3 sign select.
 
+Placement as built
+~~~~~~~~~~~~~~~~~~
+
+The figure shows revision A's final layout from run r10 with every standard cell coloured by its unit, and the table
+gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers are assigned by the
+module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``, ``u_rf.u_live_table``,
+``u_adder``, ``u_shifter``, ``u_mul``, ``u_div``, ``u_complete``, ``u_csr``). The core reset synchronizer counts
+with the issue logic and the service reset synchronizers with the register port. A synthesized gate, which has no
+module path, takes the unit of the nearest register that it feeds, and a gate that feeds no register (an inverter
+ahead of an output port, for example) takes the unit of the register that drives it. Every logic cell of r10 found a
+unit in this way. Clock tree, repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and
+decap are left out. The vertical lines mark the x ranges of the region table. Revision B was not drawn, because its
+cells stand where those of revision A do.
+
+.. figure:: pdu_units.png
+   :width: 100%
+
+   Final placement of revision A by unit (run r10, ``make unit-map``)
+
+Shares are of the unit's cell area, counted by cell centre, and the x range holds the middle 90% of that area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 9 12 13 9 9 9 9
+
+   * - Unit
+     - Cells
+     - Area (um\ :sup:`2`)
+     - Centroid x, y (um)
+     - x, 5% to 95% (um)
+     - West band
+     - Gap
+     - A and B band
+     - East strip
+   * - issue and sequencer
+     - 1,149
+     - 192.7
+     - 78.1, 88.6
+     - 62.7 to 97.4
+     - 2%
+     - 93%
+     - 5%
+     - 0%
+   * - operand reads and bypass
+     - 4,926
+     - 690.9
+     - 88.7, 58.3
+     - 15.8 to 139.4
+     - 20%
+     - 27%
+     - 53%
+     - 0%
+   * - live-value table
+     - 1,323
+     - 160.8
+     - 77.4, 102.6
+     - 64.4 to 89.7
+     - 0%
+     - 100%
+     - 0%
+     - 0%
+   * - adder
+     - 3,552
+     - 512.4
+     - 138.7, 41.6
+     - 93.0 to 169.2
+     - 0%
+     - 10%
+     - 57%
+     - 34%
+   * - shift-and-round
+     - 2,203
+     - 284.8
+     - 121.6, 59.3
+     - 100.0 to 141.5
+     - 0%
+     - 2%
+     - 97%
+     - 0%
+   * - multiplier
+     - 17,158
+     - 2,141.8
+     - 151.5, 74.6
+     - 98.8 to 188.1
+     - 0%
+     - 5%
+     - 40%
+     - 55%
+   * - divider
+     - 20,167
+     - 2,369.8
+     - 50.2, 61.8
+     - 8.6 to 94.1
+     - 59%
+     - 37%
+     - 3%
+     - 0%
+   * - completion
+     - 1,242
+     - 202.9
+     - 126.3, 43.7
+     - 31.7 to 162.9
+     - 6%
+     - 5%
+     - 78%
+     - 11%
+   * - register port
+     - 112
+     - 19.1
+     - 107.3, 29.5
+     - 90.2 to 111.9
+     - 0%
+     - 15%
+     - 85%
+     - 0%
+   * - spares
+     - 2,280
+     - 259.3
+     - 99.3, 64.7
+     - 14.7 to 178.7
+     - 26%
+     - 24%
+     - 30%
+     - 19%
+   * - tree and repair
+     - 6,881
+     - 595.2
+     - 98.8, 69.0
+     - 17.7 to 171.2
+     - 23%
+     - 22%
+     - 45%
+     - 10%
+
+Global placement is timing-driven at a target density of 0.62, and the flow gives no unit a region or fence. Only
+the macros, the keep-out, the pin sides and the spare clusters are fixed, and every unit settled where its
+connections pulled it. The register positions quoted below were printed with the script's ``--span`` option.
+
+* The issue and sequencer logic, planned along the west edge, landed in the gap north of the keep-out. Its
+  register numbers address all 16 macros and the live-value table, and the macros' centroid lies at x 77.8, so the
+  issue register (``u_issue.port_src``, x 62.0 to 80.5) stands at least 62 um from its west pins. That wire met the
+  554.7 ps input budget at sign-off.
+* Of the operand reads and bypass, the store register stayed in column S as planned (x 13.3 to 31.3), and the load
+  register and load write stage sit at the north edge (``u_operand.load_``, x 92.5 to 142.4, y 96.5 to 113.3) under
+  the load pins (x 63.0 to 145.4). The three operand registers, however, lie together south of the keep-out and
+  east of it (x 65.4 to 118.9, y 34.4 to 53.9) rather than in their columns' middle bands. They stand between the
+  divider to the west and the adder, the shifter and the multiplier to the east, which they all feed.
+* The live-value table, which the region table leaves to the register file, sits in the gap between the north
+  macros of columns C and A (y 97.6 to 107.6), next to the issue register that addresses it.
+* The adder, planned for the east strip, lies mostly in the south of the A and B band, just north of column B's
+  result macros. It stands between the operand registers and the result register (x 109.8 to 143.1, y 26.6 to
+  47.9) that bound its three stages.
+* The shift-and-round network, also planned for the east strip, lies almost wholly in the A and B band, just north
+  of the adder between the same registers.
+* The multiplier, planned around the keep-out, took the east strip and the north of the A and B band instead, with
+  its accumulator (``u_mul.sum``, ``u_mul.carry``) at x 144.7 to 189.5. It shares its operand and result registers
+  with the divider, and the placer put these two largest units on either side of those registers.
+* The divider, planned for the A and B band and the east strip, fills the middle band of the west band and the gap
+  around the keep-out, with its remainder and divisor at x 11.3 to 76.0. Only its output register
+  (``u_div.out_result``, x 93.8 to 121.0) stands near the result register.
+* The result mux and result register, planned for the east strip, lie in the south of the A and B band between the
+  eight R macros that the result register writes and the bypass muxes. The completion register stretches from the
+  store bypass in column S to x 142.9, about 50 um short of the east pins, and met the 604.7 ps output budget at
+  sign-off.
+* The register port, planned for the south edge of the gap, sits in the channel between column A's two result
+  macros (``u_csr``, x 108.2 to 111.8, y 15.0 to 22.0), above the east half of its pins, which the pin placer spread
+  over x 60.2 to 125.4 of the south edge.
+* The spare clusters stand on their grid in all four regions.
+* The macros stand where the macro table puts them. Note that the region boundaries at x 56.68 and 97.54 do not
+  coincide with the macro columns, and column C's east macros (x 51.84 to 60.20) reach into the gap.
+* The keep-out holds no cell (``make check-layout``), and the divider, not the multiplier, surrounds it.
+
 Late changes designed in
 ------------------------
 
