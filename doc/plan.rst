@@ -734,9 +734,10 @@ module path that the flat netlist keeps in their names (``u_issue``, ``u_operand
 with the issue logic and the service reset synchronizers with the register port. A synthesized gate, which has no
 module path, takes the unit of the nearest register that it feeds, and a gate that feeds no register (an inverter
 ahead of an output port, for example) takes the unit of the register that drives it. Every logic cell of r10 found a
-unit in this way. Clock tree, repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and
-decap are left out. The vertical lines mark the x ranges of the region table. Revision B was not drawn, because its
-cells stand where those of revision A do.
+unit in this way, and the script fails when more than 1% find none or when a class has no placed cell. Clock tree,
+repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and decap are left out. The vertical
+lines mark the x ranges of the region table. Revision B was not drawn, because its cells stand where those of
+revision A do.
 
 .. figure:: pdu_units.png
    :width: 100%
