@@ -243,10 +243,14 @@ density-map: $(RESULTS)/3_place.odb
 	openroad -python -exit scripts/density_map.py --odb $(RESULTS)/3_place.odb --png build/pdu_density.png --scale 8
 
 # final placement coloured by unit (doc/pdu_units.png was made by it)
-.PHONY: unit-map
+.PHONY: unit-map unit-cells
 unit-map: $(RESULTS)/6_final.odb
 	openroad -python -exit -threads 4 scripts/unit_map.py --odb $(RESULTS)/6_final.odb --boxes build/pdu_units.json
 	$(PYTHON_EXE) scripts/unit_map_draw.py build/pdu_units.json build/pdu_units.png
+
+# logic cells of the synthesized netlist by unit (the size table of doc/plan.rst)
+unit-cells: $(RESULTS)/1_synth.odb
+	openroad -python -exit -threads 4 scripts/unit_map.py --odb $(RESULTS)/1_synth.odb --boxes build/pdu_units_synth.json --counts
 
 # own checks
 OWN_CHECKS = build/own_checks

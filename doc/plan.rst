@@ -4,8 +4,8 @@ skink-PDU Specification
 The packed-decimal unit (PDU) is an execution unit of a mainframe core. It adds, subtracts, multiplies, divides
 with remainder, shifts and rounds, and compares signed decimal numbers of 31 digits, and it sets a condition code
 and reports invalid digits. It keeps its own copy of the core's 128 vector registers in 16 two-port SRAM macros.
-The unit is one flat block, ``pdu``, in ASAP7 at 937.5 MHz, of about 48,000 standard cells. There is one unit per
-core.
+The unit is one flat block, ``pdu``, in ASAP7 at 937.5 MHz. It was planned at about 48,000 standard cells and
+measures 52,209 logic cells at RTL freeze (see Size at RTL freeze). There is one unit per core.
 
 Decoded operations arrive from vector issue on a valid/ready link, load data returns on a second link, store data
 leaves on a third and results leave on the completion link. A register port on a slower, asynchronous service
@@ -589,6 +589,73 @@ buffers and repair, run r04), which plans 7,643 um\ :sup:`2` of standard cells a
 macros. The nearest die is 194.4 x 129.6 um, with a core of 190.08 x 125.28 um whose area less the keep-out is
 23,588 um\ :sup:`2`, a planned utilization of 51.5%. Utilization is measured on the final layout. All coordinates
 below are die coordinates in um.
+
+Size at RTL freeze
+~~~~~~~~~~~~~~~~~~
+
+The frozen RTL synthesizes to 52,209 logic cells with ``MUL_DIGITS`` = 2 (run r07), which is 57,996 cells with
+buffers, ties and macros, and about 9% over the first estimate of 47,300. The sign-off limits allow up to 96,000
+cells, twice the planned size, as a ceiling. Nothing was added or removed to move the count. The table splits the
+synthesized netlist by unit with ``make unit-cells`` (``scripts/unit_map.py --counts`` on the synthesized database),
+which gives each gate the unit of the nearest register that it feeds, so logic that feeds two units counts with the
+nearer. Buffers, ties and macros are not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - First estimate
+     - Synthesized
+     - Difference
+   * - issue and sequencer
+     - 3,000
+     - 1,147
+     - -1,853
+   * - register file (live-value table)
+     - 3,500
+     - 1,326
+     - -2,174
+   * - operand stage
+     - 2,800
+     - 4,867
+     - +2,067
+   * - adder
+     - 5,000
+     - 3,550
+     - -1,450
+   * - shift-and-round
+     - 4,000
+     - 2,242
+     - -1,758
+   * - multiplier
+     - 14,000
+     - 17,354
+     - +3,354
+   * - divider
+     - 13,000
+     - 20,320
+     - +7,320
+   * - completion and write-back
+     - 1,000
+     - 1,284
+     - +284
+   * - register port
+     - 1,000
+     - 119
+     - -881
+   * - total
+     - 47,300
+     - 52,209
+     - +4,909
+
+The divider and the multiplier explain the excess. The divider forms its divisor multiples afresh in every digit
+position of the remainder update, without carry propagation, and its final correction carries both the remainder
+and the restored remainder and sums each of the 32 digits. The multiplier's three precomputed multiples (3, 7 and 9
+times a) each take a full 31-digit decimal adder, as does its final carry-propagate add. The register file's read select lies in the operand stage's count,
+because its gates feed the operand registers, so the two are best read together (6,193 against 6,300). The control
+units came in under their estimates. ``MUL_DIGITS`` = 1 would save about 1,600 cells but spaces back-to-back
+multiplies 34 cycles apart, beyond the bound of 32, so it stays at 2 (run r01).
 
 Keep-out
 ~~~~~~~~

@@ -12,6 +12,8 @@ parser.add_argument("--odb", required=True)
 parser.add_argument("--boxes", required=True, help="class boxes for scripts/unit_map_draw.py")
 parser.add_argument("--unmatched", type=float, default=0.01,
                     help="largest share of logic cells that may match no unit")
+parser.add_argument("--counts", action="store_true",
+                    help="count cells by unit, placed or not, and draw nothing")
 parser.add_argument("--span", action="append", default=[], metavar="PREFIX",
                     help="also print where the cells named PREFIX* lie")
 args = parser.parse_args()
@@ -163,6 +165,35 @@ for inst in synthesized:
         label[inst] = carried[inst]
 for inst in tool_cells:
     label[inst] = TREE[0]
+
+# cells by unit
+# the synthesized netlist is counted as signoff's logic_cells counts it,
+# without buffers, ties and macros
+if args.counts:
+    logic_counts = collections.Counter()
+    buffer_counts = collections.Counter()
+    for inst, unit in label.items():
+        if unit not in unit_names:
+            continue
+        if inst.getMaster().getName().startswith(("BUF", "HB")):
+            buffer_counts[unit] += 1
+        else:
+            logic_counts[unit] += 1
+    orphans = [inst for inst in synthesized if inst not in carried] + unknown
+    counted = sum(logic_counts.values()) + sum(buffer_counts.values()) + len(orphans)
+    print(f"cells by unit of {args.odb}")
+    print(f"{'unit':26} {'logic':>7} {'buffers':>8}")
+    for unit in unit_names:
+        print(f"{unit:26} {logic_counts[unit]:7d} {buffer_counts[unit]:8d}")
+    print(f"{'total':26} {sum(logic_counts.values()):7d} {sum(buffer_counts.values()):8d}")
+    print(f"{len(orphans)} cells match no unit; {len(tool_cells)} flow and tie cells not counted")
+    missing = [unit for unit in unit_names if not logic_counts[unit]]
+    for unit in missing:
+        print(f"FAIL {unit}: no cell")
+    if not counted or len(orphans) / counted > args.unmatched:
+        print(f"FAIL {len(orphans)} of {counted} cells match no unit, more than {args.unmatched:.0%}")
+        sys.exit(1)
+    sys.exit(1 if missing else 0)
 
 # boxes, figures and checks
 failures = []
