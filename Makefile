@@ -32,10 +32,10 @@ FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 check: check-reva check-revb
 
 check-reva:
-	signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants -j 4
 
 check-revb: revb-source
-	signoff run signoff/pdu_revb.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/pdu_revb.toml --only lock,design,bench,coverage,mutants -j 4
 
 model:
 	python3 model/test_model.py
@@ -50,11 +50,12 @@ gds: $(RESULTS)/6_final.gds
 
 # content stamps
 # a stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on new content and never on a new date alone
+# reruns on new content and never on a new date alone. the temporary file
+# carries the shell's process number, because CI runs several makes at once.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ echo "$(DONT_USE)"; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+	@{ echo "$(DONT_USE)"; sha256sum $(1); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
 $(STAMPS)/synth: FORCE
