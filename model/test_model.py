@@ -7,7 +7,7 @@ import pdu_model as model
 from pdu_model import Outcome
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = os.path.join(ROOT, "tests", "cases", "ops.hex")
+CASES = {"A": os.path.join(ROOT, "tests", "cases", "ops.hex"), "B": os.path.join(ROOT, "tests", "cases", "ops_revb.hex")}
 
 passed = 0
 failed = 0
@@ -125,10 +125,26 @@ expect("store checks nothing", model.STORE, 0xFFFF, 0xFF, Outcome(0, 0, 0, 0))
 
 # revision B
 expect("B: zero sum is plus", model.ADD, 0x5D, 0x5C, written("0C", 0), revision="B")
+expect("B: minus zeros give plus", model.SUB, 0x0B, 0x0D, written("0C", 0), revision="B")
+expect("B: equal minus operands", model.SUB, 0x7D, 0x7B, written("0C", 0), revision="B")
+expect("B: nonzero sum keeps its sign", model.ADD, 0x7D, 0x3C, written("4D", 1), revision="B")
+expect("B: overflow to zero digits keeps the exact sign", model.ADD, packed(HALF + "D"), packed(HALF + "D"),
+       written("0D", 3, 3), revision="B")
 expect("B: zero product keeps sign of a", model.MUL, 0x3D, 0x0C, written("0D", 0), revision="B")
+expect("B: zero remainder keeps sign of a", model.REM, 0x6D, 0x3C, written("0D", 0), revision="B")
+expect("B: shift to zero keeps sign of a", model.SRP, 0x4D, 0, written("0D", 0), revision="B", shift=-1,
+       round_digit=5)
+expect("B: divide with bit 1 clear", model.DIV, 0x7C, 0x2C, written("3C", 2), revision="B")
 expect("B: divide to millicode", model.DIV, 0x7C, 0x2C, refused(5), revision="B", control=2)
+expect("B: remainder to millicode", model.REM, 0x7C, 0x2C, refused(5), revision="B", control=3)
+expect("B: zero divisor to millicode", model.DIV, 0x7C, 0x0C, refused(5), revision="B", control=2)
+expect("B: long quotient to millicode", model.DIV, 0x0C, 0x2C, refused(5), revision="B", control=2, c=0x2C,
+       use_c=True)
 expect("B: data exception first", model.REM, 0x79, 0x2C, refused(1), revision="B", control=2)
+expect("B: bit 0 alone keeps the divider", model.DIV, 0x7C, 0x2C, written("3C", 2), revision="B", control=1)
+expect("B: multiply ignores bit 1", model.MUL, 0x7C, 0x2C, written("14C", 2), revision="B", control=2)
 expect("A: control bit 1 reserved", model.DIV, 0x7C, 0x2C, written("3C", 2), control=2)
+expect("A: zero sum still takes sign of a", model.SUB, 0x7D, 0x7B, written("0D", 0))
 
 # a wrong expectation must be caught
 right = model.execute(model.ADD, 0x123C, 0x877C)
@@ -148,26 +164,56 @@ def fields(word):
     return values
 
 
-def vector_matches(line):
+def vector_matches(line, revision):
     values = fields(int(line, 16))
     outcome = model.execute(values["op"], values["a"], values["b"], values["c"], values["use_c"],
-                            values["shift"], values["round"])
+                            values["shift"], values["round"], revision=revision)
     result = outcome.result if outcome.write else 0
     return (len(line) == 142 and values["result"] == result and values["cc"] == outcome.cc
             and values["status"] == outcome.status and values["write"] == outcome.write)
 
 
-if os.path.exists(CASES):
-    with open(CASES) as handle:
-        lines = handle.read().split()
-    check("vector count %d" % len(lines), len(lines) >= 3000)
-    bad = [number for number, line in enumerate(lines, 1) if not vector_matches(line)]
-    check("vectors agree with the model (first bad line %s)" % (bad[:1] or "none"), not bad)
+def zero_sum(line):
+    values = fields(int(line, 16))
+    return values["op"] in (model.ADD, model.SUB) and values["write"] and values["status"] == 0 and \
+        values["result"] >> 4 == 0
+
+
+vectors = {}
+for revision, path in sorted(CASES.items()):
+    name = os.path.relpath(path, ROOT)
+    if not os.path.exists(path):
+        check("vector file %s exists" % name, False)
+        continue
+    with open(path) as handle:
+        text = handle.read().splitlines()
+    header = [line for line in text if line.startswith("//")]
+    if revision == "A":
+        check("%s has no header line" % name, not header)
+    else:
+        check("%s names its generator" % name, len(header) == 1 and "gen_cases.py --revision %s" % revision in text[0])
+    lines = [line for line in text if line and not line.startswith("//")]
+    vectors[revision] = lines
+    check("%s vector count %d" % (name, len(lines)), len(lines) >= 3000)
+    bad = [number for number, line in enumerate(lines, 1) if not vector_matches(line, revision)]
+    check("%s agrees with revision %s of the model (first bad line %s)" % (name, revision, bad[:1] or "none"),
+          not bad)
     written_line = next(line for line in lines if fields(int(line, 16))["write"] == 1)
     corrupted = "%0142x" % (int(written_line, 16) ^ (1 << 24))
-    check("corrupted vector caught", not vector_matches(corrupted))
-else:
-    check("vector file %s exists" % os.path.relpath(CASES, ROOT), False)
+    check("%s: corrupted vector caught" % name, not vector_matches(corrupted, revision))
+
+# the two files hold the same operations and differ only in the sign of exact zero sums
+if len(vectors) == 2:
+    pairs = list(zip(vectors["A"], vectors["B"]))
+    check("both files hold the same operations", len(vectors["A"]) == len(vectors["B"]) and
+          all(a_line[:-38] == b_line[:-38] for a_line, b_line in pairs))
+    differing = [(a_line, b_line) for a_line, b_line in pairs if a_line != b_line]
+    check("only exact zero sums differ", all(zero_sum(a_line) and zero_sum(b_line) and
+                                             int(a_line, 16) ^ int(b_line, 16) == 1 << 24
+                                             for a_line, b_line in differing))
+    check("revision A's minus zero sums present (%d)" % len(differing), len(differing) >= 20)
+    check("a revision A vector fails against revision B", not all(vector_matches(a_line, "B")
+                                                                  for a_line, _ in differing))
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
