@@ -7,7 +7,10 @@ import pdu_model as model
 from pdu_model import Outcome
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASES = {"A": os.path.join(ROOT, "tests", "cases", "ops.hex"), "B": os.path.join(ROOT, "tests", "cases", "ops_revb.hex")}
+CASES = {
+    "A": os.path.join(ROOT, "tests", "cases", "ops.hex"),
+    "B": os.path.join(ROOT, "tests", "cases", "ops_revb.hex"),
+}
 
 passed = 0
 failed = 0
