@@ -248,7 +248,7 @@ density-map: $(RESULTS)/3_place.odb
 OWN_CHECKS = build/own_checks
 SCAN_ODB ?= $(RESULTS)/3_place.odb
 
-.PHONY: scan-shift-sim scan-shift-sim-bad four-state-sim four-state-sim-bad bench-rule-bad
+.PHONY: scan-shift-sim scan-shift-sim-bad four-state-sim four-state-sim-bad bench-rule-bad bench-vectors-bad
 
 scan-shift-sim: $(SCAN_ODB)
 	python3 scripts/scan_shift_sim.py --odb $(SCAN_ODB) --work $(OWN_CHECKS)/scan_shift
@@ -346,6 +346,25 @@ bench-rule-bad:
 	cat $(BENCH_RULE_BAD)/run.log
 	grep -q '^BENCH FAIL: source rule: a load writes register' $(BENCH_RULE_BAD)/run.log
 	! grep -q '^BENCH PASS' $(BENCH_RULE_BAD)/run.log
+
+# revision B's bench must stop on a vector file in which the first exact zero sum of a minus operand a has the
+# minus sign. Vectors are counted from 0 after the header line.
+VECTORS_BAD = $(OWN_CHECKS)/vectors_bad
+
+bench-vectors-bad: $(REVB)/design.json
+	rm -rf $(VECTORS_BAD)
+	mkdir -p $(VECTORS_BAD)
+	python3 tests/cases/vectors_bad/flip_zero_sign.py tests/cases/ops_revb.hex $(VECTORS_BAD)/ops_revb.hex \
+		> $(VECTORS_BAD)/flip.log
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pdu_tb -j 4 \
+		--Mdir $(VECTORS_BAD)/obj -o bench $(REVB)/rtl/pdu_pkg.sv $(filter-out $(REVB)/rtl/pdu_pkg.sv,$(sort \
+		$(wildcard $(REVB)/rtl/*.sv))) sim/fakeregfile_128x64.sv $(REVB)/tb/pdu_tb.sv > $(VECTORS_BAD)/build.log
+	-$(VECTORS_BAD)/obj/bench +test=vectors +vectors=$(VECTORS_BAD)/ops_revb.hex +period_ns=1.0667 \
+		> $(VECTORS_BAD)/run.log 2>&1
+	cat $(VECTORS_BAD)/flip.log $(VECTORS_BAD)/run.log
+	grep -q "^BENCH FAIL: vector $$(sed -E 's/^vector ([0-9]+):.*/\1/' $(VECTORS_BAD)/flip.log) opcode" $(VECTORS_BAD)/run.log
+	! grep -q '^BENCH PASS' $(VECTORS_BAD)/run.log
 
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final

@@ -1,5 +1,27 @@
 Revision B: an exact zero sum takes the plus sign, and CONTROL bit 1 sends DIV and REM to millicode.
 
+diff -ru a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -65,7 +65,7 @@
+     ],
+     "inc": [],
+     "data": [
+-      "tests/cases/ops.hex"
++      "tests/cases/ops_revb.hex"
+     ],
+     "seconds": 10,
+     "timescale": "1ns/1ps",
+@@ -80,7 +80,8 @@
+       "+test=reset_service",
+       "+test=csr",
+       "+test=exceptions",
+-      "+test=reset_port"
++      "+test=reset_port",
++      "+test=millicode"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff -ru a/rtl/pdu.sv b/rtl/pdu.sv
 --- a/rtl/pdu.sv
 +++ b/rtl/pdu.sv
@@ -116,6 +138,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
      end else if (r2_div) begin
        short_status = ST_DIVIDE;
      end else begin
+diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
 --- a/tb/pdu_tb.sv
 +++ b/tb/pdu_tb.sv
 @@ -15,6 +15,7 @@
@@ -126,16 +149,47 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
  
    localparam logic [3:0] CSR_CONTROL = 4'h0;
    localparam logic [3:0] CSR_STATUS = 4'h1;
-@@ -233,6 +234,8 @@
+@@ -233,6 +234,39 @@
    bit hold_may_be_set = 1'b0;
    bit csr_holdoff_check = 1'b0;
    int moving_pins_offset = -1;
 +  bit millicode_is_set = 1'b0;
 +  bit millicode_changing = 1'b0;
++
++  // CONTROL bit 1 in mid-traffic: the window edge and value of every CONTROL write, and the clk edge before its
++  // csr_ack was seen
++  bit millicode_timing = 1'b0;
++  bit millicode_first = 1'b0;
++  int window_edge [256];
++  bit window_value [256];
++  int window_ack [256];
++  int window_count = 0;
++  bit window_armed = 1'b0;
++  longint window_time_ps = 0;
++  bit window_next_value = 1'b0;
++  int request_edges = 0;
++  longint clk_edge_ps = 0;
++  longint clk_period_ps = 1;
++  longint service_edge_ps = 0;
++  longint service_period_ps = 5000;
++  longint window_forecast_ps = 0;
++  bit window_untracked = 1'b0;
++
++  // divides that may complete either way while CONTROL bit 1 changes
++  bit pend_either [64];
++  outcome_t pend_millicode [64];
++  word_t pend_old_value [64];
++  bit pend_old_defined [64];
++  int pend_old_visible [64][2];
++
++  // timing cases met, by case and by direction (0 set, 1 clear)
++  localparam int TIMING_CASES = 6;
++  int timing_seen [TIMING_CASES][2];
++  int window_new [2];
  
    // statistics
    int accepted_count = 0;
-@@ -332,7 +335,8 @@
+@@ -332,7 +366,8 @@
      endfunction
  
      static function outcome_t reference(input logic [3:0] opcode, input logic use_c, input logic [5:0] shift,
@@ -145,7 +199,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
        outcome_t result;
        wide_t ma;
        wide_t mb;
-@@ -361,6 +365,10 @@
+@@ -361,6 +396,10 @@
          result.status = ST_DATA;
          return result;
        end
@@ -156,7 +210,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
  
        ma = magnitude(a);
        mb = magnitude(b);
-@@ -381,7 +389,9 @@
+@@ -381,7 +420,9 @@
              sum = mb - ma;
              exact_minus = b_minus;
            end
@@ -167,7 +221,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
          end
          OP_MUL, OP_MULH: begin
            product = ma * mb;
-@@ -478,6 +488,7 @@
+@@ -478,6 +519,7 @@
          purged = 1'b0;
          hold_is_set = 1'b0;
          hold_may_be_set = 1'b0;
@@ -175,15 +229,127 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
        end
      end else if (reset_phase == 1) begin
        reset_phase = 2;
-@@ -663,6 +674,7 @@
+@@ -489,6 +531,95 @@
+       fail({"issue_ready not high three edges after rst_n was sampled high", ready_hint()});
+   endfunction
+ 
++  // CONTROL bit 1 as a divide with start slot s reads it, and whether s is the window edge of a write that
++  // changes it, where either value may be read
++  function automatic bit millicode_at(input int start, output bit either);
++    bit value;
++    value = millicode_first;
++    either = 1'b0;
++    for (int k = 0; k < window_count; k++) begin
++      if (window_edge[k] < start) value = window_value[k];
++      else if (window_edge[k] == start && window_value[k] != value) either = 1'b1;
++    end
++    return value;
++  endfunction
++
++  // a divide sent to millicode, or stopped by a zero divisor, completes 7 edges after its start slot. One that runs
++  // completes 70 edges after it, or 71 when the multiplier took the write-back slot before it.
++  function automatic void check_millicode_timing(input int tag, input outcome_t chosen);
++    bit millicode;
++    bit value;
++    bit either;
++    bit allowed;
++    string taken;
++    int starts [2];
++    int start;
++    int issued;
++    millicode = chosen.status == ST_MILLICODE;
++    issued = pend_issue[tag];
++    starts[0] = chosen.early ? cycle - 7 : cycle - 70;
++    starts[1] = !chosen.early && last_writeback[0] == cycle - 1 ? cycle - 71 : starts[0];
++    if (starts[1] < issued) fail($sformatf("tag %0d opcode %0d accepted at %0d ran the divider and completed at %0d",
++                                           tag, pend_opcode[tag], issued, cycle));
++    allowed = 1'b0;
++    start = starts[0];
++    for (int k = 0; k < 2; k++) begin
++      value = millicode_at(starts[k], either);
++      if (value == millicode || either) begin
++        allowed = 1'b1;
++        start = starts[k];
++      end
++    end
++    taken = "used the divider";
++    if (millicode) taken = "went to millicode";
++    if (!allowed)
++      fail({$sformatf("tag %0d opcode %0d accepted at %0d, started at %0d, %s,", tag, pend_opcode[tag], issued, start,
++                      taken),
++            $sformatf(" but CONTROL bit 1 read %0d there (last window edge %0d)", !millicode,
++                      last_window_before(start))});
++
++    // nothing written: the destination keeps its old value
++    if (millicode) begin
++      reg_value[pend_dest[tag]] = pend_old_value[tag];
++      reg_defined[pend_dest[tag]] = pend_old_defined[tag];
++      reg_vis_operand[pend_dest[tag]] = pend_old_visible[tag][0];
++      reg_vis_store[pend_dest[tag]] = pend_old_visible[tag][1];
++    end
++    count_timing_cases(start, issued, millicode, !chosen.early);
++  endfunction
++
++  function automatic int last_window_before(input int start);
++    int edge_found;
++    edge_found = -1;
++    for (int k = 0; k < window_count; k++) if (window_edge[k] <= start + 3) edge_found = window_edge[k];
++    return edge_found;
++  endfunction
++
++  // cases: 0 accepted just before the window edge, 1 queued across it, 2 started just before it, 3 running in the
++  // divider across the write, 4 started at the window edge, 5 accepted just after csr_ack
++  function automatic void count_timing_cases(input int start, input int issued, input bit millicode, input bit ran);
++    bit previous;
++    int window;
++    int direction;
++    previous = millicode_first;
++    for (int k = 0; k < window_count; k++) begin
++      window = window_edge[k];
++      direction = window_value[k] ? 0 : 1;
++      if (window_value[k] != previous) begin
++        if (start == issued && issued >= window - 8 && issued < window) timing_seen[0][direction]++;
++        if (issued < window && start > window) timing_seen[1][direction]++;
++        if (ran && start >= window - 8 && start < window) timing_seen[2][direction]++;
++        if (ran && start < window - 8 && start + 70 > window + 3) timing_seen[3][direction]++;
++        if (start == window) begin
++          timing_seen[4][direction]++;
++          if (millicode == window_value[k]) window_new[direction]++;
++        end
++        if (issued > window_ack[k] && issued <= window_ack[k] + 24) timing_seen[5][direction]++;
++      end
++      previous = window_value[k];
++    end
++  endfunction
++
+   function automatic void check_completion();
+     int tag;
+     outcome_t expected;
+@@ -500,6 +631,7 @@
+     if (!pend_busy[tag]) fail($sformatf("completion of tag %0d, which is not outstanding", tag));
+     if (pend_store[tag]) fail($sformatf("completion of tag %0d, which is a STORE", tag));
+     expected = pend_expect[tag];
++    if (pend_either[tag] && complete_status === ST_MILLICODE) expected = pend_millicode[tag];
+     latency = cycle - pend_issue[tag];
+     if (complete_dest !== pend_dest[tag] || complete_write !== expected.write || complete_cc !== expected.cc ||
+         complete_status !== expected.status || (expected.write && complete_data !== expected.data))
+@@ -532,6 +664,7 @@
+       reg_vis_operand[pend_dest[tag]] = cycle;
+       reg_vis_store[pend_dest[tag]] = cycle;
+     end
++    if (pend_either[tag]) check_millicode_timing(tag, expected);
+     if (expected.status != ST_NONE && expected.status != ST_OVERFLOW) exception_count++;
+     done_edge[tag] = cycle;
+     completed_count++;
+@@ -663,6 +796,7 @@
      if (reset_phase == 2 && issue_ready) reset_phase = 0;
      if (!(issue_valid && issue_ready)) return;
      if (reset_phase != 0) fail("operation accepted during the core reset");
-+    if (millicode_changing) fail("bench rule: operation accepted while CONTROL bit 1 changes");
++    if (millicode_changing && !millicode_timing) fail("bench rule: operation accepted while CONTROL bit 1 changes");
      tag = issue_tag;
      opcode = issue_opcode;
      if (pend_busy[tag]) fail($sformatf("bench rule: tag %0d reused while outstanding", tag));
-@@ -713,10 +725,10 @@
+@@ -713,11 +847,33 @@
      end
      if (override_operands)
        expected = decimal::reference(opcode, issue_use_c, issue_shift, issue_round, override_value[0], override_value[1],
@@ -194,9 +360,80 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
 -                           reg_value[sources[1]], reg_value[sources[2]]);
 +                           reg_value[sources[1]], reg_value[sources[2]], millicode_is_set);
      pend_expect[tag] = expected;
++    pend_either[tag] = 1'b0;
++    if (millicode_timing && (opcode == OP_DIV || opcode == OP_REM)) begin
++      if (override_operands)
++        pend_millicode[tag] = decimal::reference(opcode, issue_use_c, issue_shift, issue_round, override_value[0],
++                                                 override_value[1], override_value[2], !millicode_is_set);
++      else
++        pend_millicode[tag] = decimal::reference(opcode, issue_use_c, issue_shift, issue_round,
++                                                 reg_value[sources[0]], reg_value[sources[1]], reg_value[sources[2]],
++                                                 !millicode_is_set);
++      if (pend_millicode[tag] != expected) begin
++        pend_either[tag] = 1'b1;
++        if (millicode_is_set) begin
++          pend_expect[tag] = pend_millicode[tag];
++          pend_millicode[tag] = expected;
++          expected = pend_expect[tag];
++        end
++        pend_old_value[tag] = reg_value[issue_dest];
++        pend_old_defined[tag] = reg_defined[issue_dest];
++        pend_old_visible[tag][0] = reg_vis_operand[issue_dest];
++        pend_old_visible[tag][1] = reg_vis_store[issue_dest];
++      end
++    end
      unit_busy = 1'b0;
      if (decimal::long_opcode(opcode)) begin
-@@ -857,6 +869,10 @@
+       for (int other = 0; other < 64; other++) begin
+@@ -731,8 +887,8 @@
+     end else begin
+       single_accepted++;
+     end
+-    pend_exact[tag] = expected.early && !unit_busy;
+-    if (decimal::long_opcode(opcode) && !expected.early && !unit_busy)
++    pend_exact[tag] = expected.early && !unit_busy && !pend_either[tag];
++    if (decimal::long_opcode(opcode) && !expected.early && !unit_busy && !pend_either[tag])
+       pend_due[tag] = cycle + (opcode <= OP_MULH ? MUL_DUE : DIV_DUE);
+ 
+     if (opcode <= OP_SRP) begin
+@@ -766,6 +922,14 @@
+     cycle = cycle + 1;
+     if (cycle > cycle_limit) fail($sformatf("watchdog after %0d clk cycles", cycle_limit));
+     track_reset();
++    if (window_armed && clk_edge_ps > window_time_ps) begin
++      window_armed = 1'b0;
++      if (window_count == 256) fail("more than 256 CONTROL writes in one run");
++      window_edge[window_count] = cycle;
++      window_value[window_count] = window_next_value;
++      window_ack[window_count] = NEVER;
++      window_count++;
++    end
+     ready_history[cycle % 1024] = issue_ready;
+     if (power_on && cycle >= 8) power_on = 1'b0;
+     if (!power_on) begin
+@@ -782,8 +946,21 @@
+     else long_quiet++;
+   end
+ 
++  // the window edge is the first clk edge after the service_clk edge that follows the one at which csr_req is first
++  // sampled high
+   always @(posedge service_clk) begin
+     service_cycle = service_cycle + 1;
++    if (!csr_req || !service_rst_n) begin
++      request_edges = 0;
++    end else if (millicode_timing && !window_untracked && csr_write && csr_addr == CSR_CONTROL) begin
++      request_edges++;
++      if (request_edges == 1) window_forecast_ps = service_edge_ps + service_period_ps;
++      if (request_edges == 2) begin
++        window_armed = 1'b1;
++        window_time_ps = service_edge_ps;
++        window_next_value = csr_wdata[1];
++      end
++    end
+     if (service_checking && service_cycle >= service_quiet_until) begin
+       if (csr_ack && csr_phase == 0) fail("csr_ack high with no request");
+     end
+@@ -857,6 +1034,10 @@
        return decimal::compose(wide_t'(value), minus);
      endfunction
  
@@ -207,27 +444,70 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
      static function word_t shifted_one(input int position, input int digit, input bit minus);
        return decimal::compose(wide_t'(digit) * power_of_ten(position), minus);
      endfunction
-@@ -1252,6 +1268,10 @@
+@@ -1252,6 +1433,11 @@
        if (write && address == CSR_CONTROL) begin
          if (data[0]) hold_may_be_set = 1'b1;
          else hold_is_set = 1'b0;
 +        if (data[1] != millicode_is_set) begin
-+          if (outstanding_count != 0) fail("bench rule: CONTROL bit 1 changed with operations outstanding");
++          if (outstanding_count != 0 && !millicode_timing)
++            fail("bench rule: CONTROL bit 1 changed with operations outstanding");
 +          millicode_changing = 1'b1;
 +        end
        end
      endfunction
  
-@@ -1269,6 +1289,8 @@
+@@ -1269,6 +1455,14 @@
        if (csr_write && csr_addr == CSR_CONTROL) begin
          if (csr_wdata[0]) hold_is_set = 1'b1;
          else hold_may_be_set = 1'b0;
 +        millicode_is_set = csr_wdata[1];
 +        millicode_changing = 1'b0;
++        if (millicode_timing && window_untracked) begin
++          window_edge[window_count] = cycle;
++          window_value[window_count] = csr_wdata[1];
++          window_count++;
++        end
++        if (millicode_timing && window_count > 0) window_ack[window_count - 1] = cycle;
        end
      endtask
  
-@@ -1620,12 +1642,13 @@
+@@ -1317,22 +1511,29 @@
+     endtask
+ 
+     // resets and clocks
++    // the times of the rising edges are kept in ps by the generators, for the CONTROL write windows
+     static task start_clocks();
+-      real high_ns;
+-      real low_ns;
+-      high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+-      low_ns = period_ns - high_ns;
++      longint high_ps;
++      longint low_ps;
++      high_ps = longint'($rtoi(period_ns * 500.0 + 0.5));
++      low_ps = longint'(period_ns * 1000.0) - high_ps;
++      clk_period_ps = high_ps + low_ps;
++      clk_edge_ps = low_ps - clk_period_ps;
+       fork
+         forever begin
+-          #(low_ns * 1ns) clk = 1'b1;
+-          #(high_ns * 1ns) clk = 1'b0;
++          #(low_ps * 1ps);
++          clk_edge_ps = clk_edge_ps + clk_period_ps;
++          clk = 1'b1;
++          #(high_ps * 1ps) clk = 1'b0;
+         end
+         begin
+           #(1.37ns);
++          service_edge_ps = 1370;
+           forever begin
+             service_clk = 1'b1;
+             #(2.5ns) service_clk = 1'b0;
+             #(2.5ns);
++            service_edge_ps = service_edge_ps + service_period_ps;
+           end
+         end
+       join_none
+@@ -1620,12 +1821,13 @@
        quotient[1] = {{120'h0, 4'h2, 4'hc}, 2'd2, ST_NONE, 2'b10};
        remainder[1] = {{124'h0, 4'hc}, 2'd0, ST_NONE, 2'b10};
        for (int pair = 0; pair < 2; pair++) begin
@@ -245,16 +525,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
                       remainder[pair], "REM");
  
          drain();
-@@ -2308,11 +2331,16 @@
-       filed.cc = line[17:16];
-       filed.status = line[10:8];
-       filed.write = line[0];
-+
-+      // ops.hex gives a zero sum the sign of a, as revision A did
-+      if ((line[563:560] == OP_ADD || line[563:560] == OP_SUB) && filed.write && filed.status == ST_NONE &&
-+          filed.data[127:4] == 0)
-+        filed.data[3:0] = 4'hc;
-       if (line[567:564] != 0 || line[559:553] != 0 || line[551:550] != 0 || line[543:540] != 0 || line[23:18] != 0 ||
+@@ -2312,7 +2514,7 @@
            line[15:11] != 0 || line[7:1] != 0 || (!filed.write && filed.data != 0))
          fail($sformatf("vector %0d has bits set outside its fields", index));
        computed = decimal::reference(line[563:560], line[552], line[549:544], line[539:536], line[535:408],
@@ -263,7 +534,24 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
        if (line[563:560] == OP_STORE ? filed.write :
            (computed.write != filed.write || computed.cc != filed.cc || computed.status != filed.status ||
             (filed.write && computed.data != filed.data)))
-@@ -2717,29 +2745,31 @@
+@@ -2330,12 +2532,14 @@
+       int registers [3];
+       int used;
+       logic [567:0] line;
++      string path;
+ 
++      if (!$value$plusargs("vectors=%s", path)) path = "tests/cases/ops_revb.hex";
+       for (int i = 0; i < VECTOR_LIMIT; i++) vectors[i] = '1;
+-      $readmemh("tests/cases/ops.hex", vectors);
++      $readmemh(path, vectors);
+       count = 0;
+       while (count < VECTOR_LIMIT && vectors[count][567:560] != 8'hff) count++;
+-      if (count == 0) fail("tests/cases/ops.hex holds no vectors");
++      if (count == 0) fail($sformatf("%s holds no vectors", path));
+       $display("replaying %0d vectors", count);
+       for (int i = 0; i < count; i++) check_vector(i);
+       single_cycle_weights();
+@@ -2717,29 +2921,31 @@
  
        // reserved bits and unmapped addresses
        csr_set(CSR_CONTROL, 32'hffff_fffe);
@@ -299,7 +587,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
  
        // idle while a divide runs, and hold_issue set while it finishes
        for (int k = 0; k < 2; k++) begin
-@@ -2775,6 +2805,253 @@
+@@ -2775,6 +2981,530 @@
        directed_write_conflict();
      endtask
  
@@ -321,6 +609,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
 +        fail($sformatf("back-to-back divides after clearing CONTROL bit 1 completed %0d edges apart, expected 64",
 +                       spacing));
 +      drain();
++      millicode_timing_cases();
 +    endtask
 +
 +    // zero results, with every outcome typed in
@@ -550,10 +839,295 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
 +      drain();
 +    endtask
 +
++    // CONTROL bit 1 written in mid-traffic, with divides accepted, queued, started and running around each write
++    static task millicode_timing_cases();
++      single_cycle_weights();
++      issue_percent = 60;
++      load_percent = 30;
++      invalid_percent = 0;
++      fill_registers(48, 1'b0);
++      drain();
++      for (int k = 0; k < TIMING_CASES; k++) timing_seen[k] = '{0, 0};
++      window_new = '{0, 0};
++      timing_start();
++      for (int pass = 0; pass < 2; pass++) begin
++        for (int relative = -4; relative <= 4; relative++) begin
++          timing_probe(1'b1, relative);
++          timing_probe(1'b0, relative);
++        end
++      end
++      for (int round = 0; round < 4; round++) timing_set_and_clear(round);
++      drain();
++      millicode_timing = 1'b0;
++      timing_report();
++
++      for (int variant = 0; variant < 3; variant++) millicode_core_reset(variant);
++      millicode_service_reset(1'b0);
++      millicode_service_reset(1'b1);
++      drain();
++      csr_set(CSR_CONTROL, 32'h0);
++    endtask
++
++    static function void timing_start();
++      millicode_first = millicode_is_set;
++      window_count = 0;
++      millicode_timing = 1'b1;
++    endfunction
++
++    // a divide or remainder with valid operands at the coming edge, if issue_ready is high there
++    static function bit timing_divide(input int index);
++      request_t request;
++      if (!issue_ready) return 1'b0;
++      if (!build_request(index % 2 == 1 ? OP_REM : OP_DIV, request)) return 1'b0;
++      plan_issue(request);
++      return 1'b1;
++    endfunction
++
++    static task timing_divides(input int count, input int first_index);
++      int issued;
++      int waited;
++      issued = 0;
++      waited = 0;
++      while (issued < count) begin
++        next_edge();
++        if (timing_divide(first_index + issued)) issued++;
++        else random_decision(1'b0);
++        waited++;
++        if (waited > LONG_LIMIT) fail("no issue slot for a divide");
++      end
++    endtask
++
++    // clk edges from the window edge of the write in flight to the coming edge, from the service_clk edge that
++    // first sampled csr_req high
++    static function int window_distance();
++      longint span;
++      longint steps;
++      longint window;
++      span = window_forecast_ps - clk_edge_ps;
++      steps = span >= 0 ? span / clk_period_ps : -((clk_period_ps - 1 - span) / clk_period_ps);
++      window = clk_edge_ps + (steps + 1) * clk_period_ps;
++      return int'((clk_edge_ps + clk_period_ps - window) / clk_period_ps);
++    endfunction
++
++    // three divides from the first ready edge at relative edges from the window edge, then two as soon as csr_ack
++    // is seen. Every write that sets the bit with the probe four edges away also finds a divide running in the
++    // divider.
++    static task timing_probe(input bit value, input int relative);
++      bit acknowledged;
++      drain();
++      if (value && (relative == -4 || relative == 4)) begin
++        timing_divides(1, relative);
++        traffic(10);
++      end
++      acknowledged = 1'b0;
++      fork
++        begin
++          csr_set(CSR_CONTROL, {30'h0, value, 1'b0});
++          acknowledged = 1'b1;
++        end
++        begin
++          until_window(relative);
++          if (timing_divide(relative + 4)) timing_divides(2, relative + 5);
++          else timing_divides(3, relative + 4);
++          while (csr_phase == 1) begin
++            next_edge();
++            random_decision(1'b0);
++          end
++          timing_divides(2, relative + 5);
++          until_acknowledged(acknowledged);
++        end
++      join
++    endtask
++
++    // single-cycle traffic up to the clk negedge before the edge at the given distance from the window edge
++    static task until_window(input int relative);
++      while (request_edges == 0) begin
++        next_edge();
++        random_decision(1'b0);
++      end
++      do begin
++        next_edge();
++        if (window_distance() < relative) random_decision(1'b0);
++      end while (window_distance() < relative);
++    endtask
++
++    // the clk side keeps driving until the register port is done, so that no plan stays on the pins
++    static task until_acknowledged(ref bit acknowledged);
++      while (!acknowledged) begin
++        next_edge();
++        random_decision(1'b0);
++      end
++      next_edge();
++    endtask
++
++    // a divide started one or two edges before the window edge of a setting write runs across that write and the
++    // clearing write after it, and a divide queued behind it starts near the second write
++    static task timing_set_and_clear(input int round);
++      bit acknowledged;
++      drain();
++      if (millicode_is_set) csr_set(CSR_CONTROL, 32'h0);
++      acknowledged = 1'b0;
++      fork
++        begin
++          csr_set(CSR_CONTROL, 32'h2);
++          csr_set(CSR_CONTROL, 32'h0);
++          acknowledged = 1'b1;
++        end
++        begin
++          until_window(-1 - round % 2);
++          if (timing_divide(round)) timing_divides(1, round + 1);
++          else timing_divides(2, round);
++          while (!acknowledged) begin
++            next_edge();
++            random_decision(1'b0);
++          end
++          timing_divides(2, round + 1);
++          until_acknowledged(acknowledged);
++        end
++      join
++    endtask
++
++    static task timing_report();
++      string names [TIMING_CASES];
++      names = '{"accepted just before the window edge", "queued across the window edge",
++                "started just before the window edge", "running in the divider across the write",
++                "started at the window edge", "accepted just after csr_ack"};
++      $display("CONTROL bit 1 writes: %0d, cases met when set and when cleared:", window_count);
++      for (int k = 0; k < TIMING_CASES; k++)
++        $display("  %-40s %4d %4d", names[k], timing_seen[k][0], timing_seen[k][1]);
++      $display("  start slots at the window edge that read the new value: %0d of %0d and %0d of %0d", window_new[0],
++               timing_seen[4][0], window_new[1], timing_seen[4][1]);
++
++      // a divide only starts the divider while the bit is clear, so none starts just before a clearing write. One
++      // that runs across a clearing write started before the setting write, about 62 ns earlier, so it needs a clk
++      // period of at least 1 ns.
++      for (int k = 0; k < TIMING_CASES; k++)
++        for (int direction = 0; direction < 2; direction++)
++          if (timing_seen[k][direction] == 0 && !(k == 2 && direction == 1) &&
++              !(k == 3 && direction == 1 && clk_period_ps < 1000))
++            fail($sformatf("no divide %s a write that %s CONTROL bit 1", names[k], direction == 0 ? "sets" : "clears"));
++    endtask
++
++    // CONTROL bit 1 set before a core reset, which clears it. Variant 0 reads CONTROL from the first service_clk
++    // cycle after rst_n rises, and the divide at the first edge with issue_ready high uses the divider. Variant 1
++    // writes bit 1 from that cycle, and the write is kept. Variant 2 raises the write during the reset, so it is
++    // held off and done before the first divide, which goes to millicode.
++    static task millicode_core_reset(input int variant);
++      logic [31:0] value;
++      int first;
++      int dest;
++      bit acknowledged;
++      bit write;
++      write = variant != 0;
++      drain();
++      csr_set(CSR_CONTROL, 32'h2);
++      csr_expect(CSR_CONTROL, 32'h2, 32'hffff_ffff, "CONTROL before a core reset");
++      mixed_weights();
++      traffic(60);
++      next_edge();
++      rst_n = 1'b0;
++      idle_edges(RESET_TAKES + 2);
++      if (variant == 2) begin
++        timing_start();
++        csr_holdoff_check = 1'b1;
++      end
++      acknowledged = 1'b0;
++      fork
++        begin
++          if (variant != 2) wait (rst_n);
++          @(negedge service_clk);
++          csr_start(write, CSR_CONTROL, write ? 32'h2 : 32'h0);
++          csr_wait_ack(value);
++          if (!write && value !== 32'h0)
++            fail($sformatf("CONTROL read %h in the first access after a core reset", value));
++          csr_release();
++          acknowledged = 1'b1;
++        end
++        begin
++          idle_edges(variant == 2 ? 14 : 4);
++          csr_holdoff_check = 1'b0;
++          rst_n = 1'b1;
++          if (variant != 2) timing_start();
++          while (!issue_ready) next_edge();
++          first = fresh_register();
++          dest = fresh_register();
++          plan_load(first, number_of_length(1 + random_below(31), random_sign()));
++          void'(put_op(variant == 1 ? OP_REM : OP_DIV, first, first, 0, 1'b0, dest, 6'd0, 4'd0));
++          single_cycle_weights();
++          until_acknowledged(acknowledged);
++        end
++      join
++      fill_registers(24, 1'b0);
++      csr_expect(CSR_CONTROL, write ? 32'h2 : 32'h0, 32'hffff_ffff, "CONTROL after the first access after a core reset");
++      timing_divides(2, 0);
++      drain();
++      millicode_timing = 1'b0;
++    endtask
++
++    // CONTROL bit 1 set before a service reset in mid-traffic. The bit is kept, so the divide at the first edge
++    // with issue_ready high after service_rst_n rises goes to millicode. A read raised in the first service_clk
++    // cycle after the release gives 2, and a write of 0 raised there clears the bit.
++    static task millicode_service_reset(input bit write);
++      logic [31:0] value;
++      bit acknowledged;
++      drain();
++      csr_set(CSR_CONTROL, 32'h2);
++      timing_start();
++      mixed_weights();
++      traffic(20);
++      next_edge();
++      service_rst_n = 1'b0;
++      service_quiet_until = service_cycle + 5;
++      traffic(60);
++      next_edge();
++      service_rst_n = 1'b1;
++
++      // the request is held by the service side's own reset, so its write edge is taken at csr_ack
++      window_untracked = write;
++      acknowledged = 1'b0;
++      fork
++        begin
++          @(negedge service_clk);
++          csr_start(write, CSR_CONTROL, 32'h0);
++          csr_wait_ack(value);
++          if (!write && value !== 32'h2)
++            fail($sformatf("CONTROL read %h in the first access after a service reset", value));
++          csr_release();
++          acknowledged = 1'b1;
++        end
++        begin
++          while (!timing_divide(0)) begin
++            next_edge();
++            if (csr_phase != 1 || !write) random_decision(1'b0);
++          end
++          while (csr_phase == 1 || !acknowledged) begin
++            next_edge();
++            if (!write || csr_phase != 1) random_decision(1'b0);
++          end
++          next_edge();
++        end
++      join
++      window_untracked = 1'b0;
++      single_cycle_weights();
++      csr_expect(CSR_CONTROL, write ? 32'h0 : 32'h2, 32'hffff_ffff, "CONTROL after the first access after a service reset");
++      timing_divides(2, 1);
++      drain();
++      millicode_timing = 1'b0;
++    endtask
++
      // end of run
      static task finish_run();
        csr_expect(CSR_STATUS, 32'h2, 32'hffff_ffff, "STATUS at the end of the run");
-@@ -2871,6 +3148,7 @@
+@@ -2856,7 +3586,7 @@
+     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 64'd31 + 64'(test_name[i]);
+     if (random_state == 0) random_state = 64'h1;
+     cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 :
+-                  test_name inside {"longops", "reset_port"} ? 40000 : 12000;
++                  test_name inside {"longops", "reset_port", "millicode"} ? 40000 : 12000;
+ 
+     driver::start_clocks();
+     driver::power_on_reset();
+@@ -2871,6 +3601,7 @@
        "csr": driver::run_csr();
        "reset_port": driver::run_reset_port();
        "exceptions": driver::run_exceptions();
@@ -561,15 +1135,3 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      driver::finish_run();
---- a/design.json
-+++ b/design.json
-@@ -80,7 +80,8 @@
-       "+test=reset_service",
-       "+test=csr",
-       "+test=exceptions",
--      "+test=reset_port"
-+      "+test=reset_port",
-+      "+test=millicode"
-     ]
-   },
-   "spec": "doc/plan.rst",
