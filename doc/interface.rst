@@ -832,7 +832,88 @@ two ways.
        written and the divider does not start. A data exception still gives status 1, and a zero divisor gives
        status 5.
 
-The bit is read when the divide reaches its operand stage, two edges after its start, so a test changes it only
-while STATUS reads ``idle``. A divide accepted while another divide is queued or running waits in the queue as in
-this revision, and then completes seven edges after its blanked start slot. Millicode divides that follow each other
-closely therefore complete at the queue's pace rather than every cycle.
+A divide accepted while another divide is queued or running waits in the queue as in this revision, also when it
+will go to millicode, and then completes seven edges after its blanked start slot. Millicode divides that follow
+each other closely therefore complete at the queue's pace rather than every cycle. A service reset leaves bit 1 as
+it is.
+
+CONTROL bit 1 and divides in flight
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start slot of a DIV or REM is the edge *s* at which it is accepted when it starts at once, or the blanked edge
+*s* at which it leaves the queue. The divide reads bit 1 once, in its operand stage, and edge *s* + 3 acts on it, so
+it sees every CONTROL write done at an edge up to and including *s* + 2. A divide that has started the divider runs
+to its normal completion whatever later writes do. Its completion edge gives its start slot: *s* + 7 for status 5
+or a zero divisor, and *s* + 70 for a divide that ran (*s* + 71 when a multiply's result took the write-back slot
+first).
+
+The port does not show the edge at which a write is done, so the rule is stated from the request. Let *Q* be the
+``service_clk`` edge at which ``csr_req`` is first sampled high, and *W* the first ``clk`` edge after *Q* + 1. The
+service side registers the request a second time at *Q* + 1. The request synchronizer's first stage captures it at
+*W*, or at *W* + 1 when it goes metastable at *W*, and the write is done two edges later, at *W* + 2 or *W* + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Start slot *s*
+     - Bit 1 as read by the divide
+   * - before *W*
+     - the value before the write
+   * - *W*
+     - either value
+   * - after *W*
+     - the written value
+
+Whichever value a divide reads, its whole outcome follows from that value. It completes either with status 5,
+condition code 0 and nothing written, or exactly as in this revision (result, divide exception or zero divisor). A
+data exception gives status 1 in both cases. A test must accept either outcome for a start slot at *W* and must
+check the one that occurs in full.
+
+The cases that a core meets are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Divide
+     - Bit 1 as read
+   * - accepted before *W*, starting at once, including one that is still running in the divider when the write
+       is done
+     - the value before the write
+   * - accepted before *W* and waiting in the queue behind a running or just accepted divide until after *W*
+     - the written value, read at its start slot
+   * - accepted at *W*, starting at once
+     - either value
+   * - accepted after *W* and before ``csr_ack`` rises
+     - the written value
+   * - accepted after ``csr_ack`` rises
+     - the written value
+
+The numbers follow from the handshake. *W* falls 5.0 to 6.07 ns after *Q*, one ``service_clk`` cycle plus at most
+one ``clk`` cycle. The written value is read by every divide that starts at the second ``clk`` edge after *Q* + 1
+or later, at most 7.13 ns after *Q* (6.7 ``clk`` cycles, 1.43 ``service_clk`` cycles). The write is done at most
+four ``clk`` edges after *Q* + 1, before *Q* + 2. The acknowledge rises at the same edge and crosses back through a
+two-stage synchronizer, so ``csr_ack`` rises at *Q* + 4 or *Q* + 5, as for every access. In the worst case, with
+``csr_ack`` at *Q* + 4 and *W* one ``clk`` cycle after *Q* + 1, the last start slot with a choice comes 13.9 ns
+(13 ``clk`` cycles, 2.8 ``service_clk`` cycles) before ``csr_ack`` rises. The latency from ``csr_ack`` to the first
+divide that reads the written value is therefore zero, because every divide that starts after ``csr_ack`` rises
+reads it, and so does every divide accepted after it.
+
+*Q* and *W* are taken at the clock pins with ideal clocks, as in simulation. In the layout the ``clk`` tree reaches
+its registers about 0.25 ns later than the ``service_clk`` tree at SS (*skink-PDU Integration Notes*, Clocks), so a
+``clk`` edge up to 0.3 ns before *Q* + 1 can also act as *W*. A core must therefore not rely on the outcome of a
+divide that starts within 0.3 ns before or one ``clk`` cycle after *Q* + 1.
+
+A core reset clears bit 1 together with bit 0. A request whose edge *W* falls while the core side is in reset is held
+off and done at the first edge at which the core side is out of reset, one edge before ``issue_ready`` first rises,
+so every divide accepted after the reset reads the written value. A request registered at *Q* + 1 after the core
+side has left reset follows the rule above. A request raised in the first ``service_clk`` cycle after ``rst_n``
+rises is of that kind. Its edge *W* comes more than 5.0 ns after ``rst_n`` rises, and ``issue_ready`` first rises at
+the fourth or fifth edge after it, so the divide accepted there reads bit 1 as 0 unless that edge is *W*.
+
+A service reset leaves the bit as it is, so the first divide after it reads the value written before the reset. A
+request raised during a service reset or in the first ``service_clk`` cycle after it is held while the service side
+stays in reset, so its edge *Q* + 1 is not seen at the pins. A divide that starts between the release of
+``service_rst_n`` and the rise of ``csr_ack`` may then read either value, and one that starts after ``csr_ack`` rises
+reads the written value.

@@ -757,8 +757,9 @@ Verification
 ------------
 
 The reference model computes the result, condition code, status and write flag of every operation from this
-specification. Its generated vectors cover the edge cases of every opcode and random operands, and the testbench
-checks the unit against them. The workload run of the testbench reports these figures:
+specification, for either revision. Its generated vectors cover the edge cases of every opcode and random operands,
+one file for each revision, and each revision's testbench checks the unit against its own file. The workload run of
+the testbench reports these figures:
 
 .. list-table::
    :header-rows: 1
