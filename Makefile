@@ -116,24 +116,66 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
-# hand-off views of the final layout: GDS, abstract LEF, a Liberty model for
-# each corner, netlist, parasitics and the constraints by mode
-# (make revb-views does the same for revision B into build/views_revb)
+# hand-off views of the final layout: GDS, abstract LEF, netlist, parasitics,
+# a Liberty model for each corner and standalone constraints for each mode
+# and corner (make revb-views does the same for revision B into
+# build/views_revb)
 VIEWS = build/views
 VIEWS_VARIANT = base
 VIEWS_RESULTS = $(WORK)/results/asap7/pdu/$(VIEWS_VARIANT)
-VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT)
+VIEWS_CORNERS = slow typical fast
+VIEWS_MODES = func shift
 
-.PHONY: views revb-views
+# logs and scratch files go beside the views, so that the flow's folders stay
+# as the flow wrote them
+VIEWS_WORK = $(VIEWS)_work
+VIEWS_THREADS = 4
+VIEWS_ORFS = $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) NUM_CORES=$(VIEWS_THREADS) PDU_VIEWS=$(abspath $(VIEWS)) \
+	LOG_DIR=$(abspath $(VIEWS_WORK)) OBJECTS_DIR=$(abspath $(VIEWS_WORK)) \
+	TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
+.PHONY: views revb-views views-check revb-views-check views-check-bad
 views: $(VIEWS_RESULTS)/6_final.gds
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	$(VIEWS_ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_slow CORNERS=slow PDU_VIEWS=$(abspath $(VIEWS))
-	$(VIEWS_ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_fast CORNERS=fast PDU_VIEWS=$(abspath $(VIEWS))
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	mkdir -p $(VIEWS) $(VIEWS_WORK)
+	$(VIEWS_ORFS) run RUN_SCRIPT=flow/views_parasitics.tcl RUN_LOG_NAME_STEM=parasitics > /dev/null
+	for corner in $(VIEWS_CORNERS); do \
+		for mode in $(VIEWS_MODES); do \
+			$(VIEWS_ORFS) run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=sdc_$${mode}_$$corner \
+				CORNERS=$$corner PDU_MODE=$$mode > /dev/null || exit 1; \
+		done; \
+		$(VIEWS_ORFS) run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=model_$$corner CORNERS=$$corner > /dev/null || exit 1; \
+	done
 	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/pdu.gds
-	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/pdu.spef
-	cp flow/pdu_func.sdc flow/pdu_shift.sdc flow/pdu_crossings.sdc $(VIEWS)/
 	ls $(VIEWS)
+
+# the views timed alone against the sign-off figures. SIGNOFF_OUT names the
+# folder of the sign-off reports, which make signoff writes.
+SIGNOFF_OUT = build/signoff
+VIEWS_CHECK = python3 scripts/views_check.py --platform $(FLOW_HOME)/platforms/asap7
+
+views-check:
+	$(VIEWS_CHECK) --views $(VIEWS) --report $(SIGNOFF_OUT)/pdu/report.json --work $(VIEWS_WORK)/check
+
+revb-views-check:
+	$(VIEWS_CHECK) --views build/views_revb --report $(SIGNOFF_OUT)/pdu-revb/report.json \
+		--work build/views_revb_work/check
+
+# the completion outputs given 200 ps of output delay at the slow corner,
+# about 107 ps more than resolved, must fail that figure and no other
+VIEWS_BAD = $(OWN_CHECKS)/views_bad
+
+views-check-bad:
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	ln -s $(abspath $(VIEWS))/pdu.v $(abspath $(VIEWS))/pdu_slow.spef $(VIEWS_BAD)/
+	sed -f tests/cases/views_bad/complete_delay.sed $(VIEWS)/pdu_func_slow.sdc > $(VIEWS_BAD)/pdu_func_slow.sdc
+	! cmp -s $(VIEWS)/pdu_func_slow.sdc $(VIEWS_BAD)/pdu_func_slow.sdc
+	! $(VIEWS_CHECK) --views $(VIEWS_BAD) --report $(SIGNOFF_OUT)/pdu/report.json --work $(VIEWS_BAD)/check \
+		--modes func --corners slow > $(VIEWS_BAD)/check.log
+	cat $(VIEWS_BAD)/check.log
+	grep -q '^FAIL func slow output_setup: ' $(VIEWS_BAD)/check.log
+	test $$(grep -c '^FAIL' $(VIEWS_BAD)/check.log) -eq 1
 
 # revision B
 # a metal-only change on the final layout of revision A. eco/revb.patch gives

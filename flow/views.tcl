@@ -7,25 +7,26 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 # model takes the slow corner's clock-to-output. the ports' driving cell is
 # left out, because the model would count it into every arc.
 set corner $::env(CORNERS)
-set handle [open flow/pdu_func.sdc]
+set views $::env(PDU_VIEWS)
+set handle [open $views/pdu_func_$corner.sdc]
 set constraints [read $handle]
 close $handle
 regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set view_sdc $::env(OBJECTS_DIR)/views_$corner.sdc
-set handle [open $view_sdc w]
+set model_sdc $::env(OBJECTS_DIR)/views_model_$corner.sdc
+set handle [open $model_sdc w]
 puts $handle $constraints
 close $handle
-read_sdc $view_sdc
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
-set_propagated_clock [all_clocks]
+read_sdc $model_sdc
+read_spef $views/pdu_$corner.spef
 
 # the model gives arcs from the clock port, so the source latency stays out
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner $::env(PDU_VIEWS)/pdu_$corner.lib
+write_timing_model -scene $corner $views/pdu_$corner.lib
 
 # abstract and netlist, from the slow session
+# the netlist leaves out cells without a timing view (taps, fill), so that it
+# links against Liberty alone
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PDU_VIEWS)/pdu.lef
-  write_verilog $::env(PDU_VIEWS)/pdu.v
+  write_abstract_lef -bloat_occupied_layers $views/pdu.lef
+  write_verilog -remove_cells [find_physical_only_masters] $views/pdu.v
 }
