@@ -1,21 +1,23 @@
 skink-PDU Integration Notes
 ===========================
 
-The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are
-given in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. The
-figures below come from run r09, which r10 repeated exactly, and are estimates wherever they include the
-register-file macro, which has a typical-only model. Revision B (run r12) has the same outline, pins, cells and
-places, and differs in metal and vias only.
+The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are given
+in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. The figures
+below come from run r09, which r10 repeated exactly, unless another run is named, and are estimates wherever they
+include the register-file macro, which has a typical-only model. Revision B (run r12) has the same outline, pins,
+cells and places, and differs in metal and vias only.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout into ``build/views``, and ``make revb-views`` those of
-revision B into ``build/views_revb``:
+``make views`` writes the hand-off views of revision A's final layout into ``build/views``, and ``make revb-views``
+those of revision B into ``build/views_revb``. They are made from the flow's final database and GDS alone, so they
+follow ``make signoff`` or ``make gds``, and none of them reads or names a file of this repository or of the
+sign-off command. The views are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 35 65
 
    * - File
      - Contents
@@ -24,17 +26,83 @@ revision B into ``build/views_revb``:
    * - ``pdu.lef``
      - abstract with pins, supply straps and obstructions on the occupied layers
    * - ``pdu.v``
-     - final netlist, with spare, tap and fill cells
-   * - ``pdu.spef``
-     - extracted parasitics of the final layout
-   * - ``pdu_slow.lib``, ``pdu_fast.lib``
-     - timing models at SS and FF, each written in a session with only its own corner loaded
-   * - ``pdu_func.sdc``, ``pdu_shift.sdc``, ``pdu_crossings.sdc``
-     - constraints of the two modes and the crossings that both share
+     - final netlist with the spare cells, without tap and fill cells, which have no timing view
+   * - ``pdu_slow.spef``, ``pdu_typical.spef``, ``pdu_fast.spef``
+     - parasitics for the slow (max RC), typical and fast (min RC) corners
+   * - ``pdu_slow.lib``, ``pdu_typical.lib``, ``pdu_fast.lib``
+     - timing models of the functional mode at SS, TT and FF
+   * - ``pdu_func_slow.sdc``, ``pdu_func_typical.sdc``, ``pdu_func_fast.sdc``
+     - functional constraints, one file for each corner
+   * - ``pdu_shift_slow.sdc``, ``pdu_shift_typical.sdc``, ``pdu_shift_fast.sdc``
+     - scan shift constraints, one file for each corner
 
-The timing models leave out the ports' driving cell and the clocks' source latency, so the top adds its own. The
-constraints read ``flow/pdu_crossings.sdc`` and the sign-off command's ``/opt/signoff/sdc.tcl`` (which places the
-port budgets at the mean clock arrival) by path, so they are read from the repository's root.
+The parasitics are extracted as sign-off extracts them, by OpenRCX with the platform's rules after the via
+resistances of the platform's ``setRC.tcl`` are set on the cut layers. The ASAP7 rules hold a single process corner,
+so one extraction serves every corner and the three SPEF files are identical. They are named by corner so that a
+netlist, a SPEF, a Liberty model and an SDC of one corner are always read together.
+
+Each SDC stands alone. It is written by ``flow/views_sdc.tcl`` in an OpenROAD session that holds the final
+database, the corner's libraries and parasitics and the mode's own constraints (``flow/pdu_func.sdc`` or
+``flow/pdu_shift.sdc``). The budgets in those count from the mean clock arrival at the registers, through a
+reference pin on the register whose arrival is nearest the mean at that corner. The timer adds that register's late
+clock arrival to a ``-max`` delay and its early arrival to a ``-min`` delay, so the view gives an input delay as the
+budget plus that arrival, and an output delay as the budget less it. The arrivals differ by corner, so each mode
+has one file for each corner, which holds at that corner only:
+
+.. list-table:: Clock arrival at the reference register, late and early, in ps (run r14)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, revision A
+     - ``clk``, revision B
+     - ``service_clk``, revision A
+     - ``service_clk``, revision B
+   * - SS, max RC
+     - 336.849, 293.514
+     - 336.944, 293.908
+     - 74.563, 64.321
+     - 75.349, 65.027
+   * - TT
+     - 252.767, 221.494
+     - 253.206, 221.460
+     - 53.218, 46.205
+     - 53.738, 46.675
+   * - FF, min RC
+     - 205.947, 180.588
+     - 206.141, 180.757
+     - 41.321, 36.046
+     - 41.761, 36.387
+
+At SS in the functional mode, for example, the issue inputs carry 816.849 ps (-max) and 293.514 ps (-min), and the
+completion outputs 93.151 ps and -293.514 ps. Each file sets propagated clocks, on-chip variation with the 5%
+derates and the macro's 10%, the ports' BUFx2 driver and 10 fF load, and the mode's case analysis on
+``scan_enable``. The crossing exceptions are copied with their reasons, and they find their registers by pattern,
+so they hold for both revisions.
+
+The timing models are written by OpenROAD's ``write_timing_model``, in one session for each corner, because with
+several corners loaded the fast model takes the slow corner's clock-to-output. Each session reads the view's
+functional SDC of its corner without ``set_driving_cell``, which the model would otherwise count into every arc,
+and sets the clocks' source latency to zero, so the top adds its own driver and source latency. A model contains:
+
+- a setup and a hold arc to the rising edge of its clock for every input that reaches a register (203 inputs in
+  revision A, 204 in revision B), except that the two reset ports have no hold arc, because their paths have none,
+- a clock-to-output arc from the rising edge for every one of the 294 outputs, as a table of output load,
+- the insertion delay of ``clk`` and ``service_clk`` (``min_clock_tree_path``, ``max_clock_tree_path``),
+- the capacitance of every pin.
+
+It leaves out the shift mode, the paths inside the block and its crossings, which the netlist, SPEF and SDC time
+flat, and power. Inputs that reach no register in the functional mode have no arc: ``scan_enable`` under its case
+analysis, and the unread ``csr_wdata[31:1]`` (``csr_wdata[31:2]`` in revision B). Every port is registered, so no
+arc passes a register-file macro, and the models rest on the kit's libraries alone.
+
+``make views-check`` and ``make revb-views-check`` time each revision's views alone, with the ``sta`` timer, the
+platform's libraries of one corner and the macro's, the views' netlist, the corner's SPEF and one SDC, and nothing
+else. ``scripts/views_check.py`` runs one session for each mode at SS, TT and FF and compares the worst setup and
+hold slack, and the worst of the register and output endpoints apart, with the figures and slack items of the
+sign-off report (``SIGNOFF_OUT`` names the sign-off folder, ``build/signoff`` by default). A figure more than 1 ps
+off, a report line that cannot be read and a missing file each fail the check. In run r14 every figure of both
+revisions was within 0.04 ps (``runs/r14_views.rst``). ``make views-check-bad`` gives the completion outputs 200 ps
+of output delay in a copy of ``pdu_func_slow.sdc`` and passes only when the check fails on that figure alone.
 
 Clocks
 ------

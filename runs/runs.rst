@@ -136,6 +136,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router, 0 judged DRC in 52 of 260 windows
      - equal to r10 and r12
+   * - r14
+     - d00ef8f on r13's layouts
+     - hand-off views of both revisions, timed alone against r13's sign-off
+     - +22.0 and +21.8
+     - not compared
+     - +9.7 and +8.5
+     - n/a
+     - n/a
+     - equal to r10 and r12
 
 Records
 -------
@@ -148,3 +157,4 @@ Records
 - ``r06_r07_frozen_rtl.rst``: the recomputed outline, the macro early branch and the frozen RTL to GDS.
 - ``r08_r09_clean_rebuild_margins.rst``: the clean rebuild, and the repair margins that close setup and slew.
 - ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, revision B by spare-cell ECO, and r13.
+- ``r14_views.rst``: standalone hand-off views and their timing against the sign-off figures.

@@ -83,7 +83,9 @@ every chain and the four-state simulation, and for revision B the GDS comparison
 `make signoff` ran in one piece from a clean checkout of commit 65ccdfb (run r13, 122 minutes with 8 threads). It
 built revision A to GDS, signed it off, made revision B on that layout and signed it off, and every own check passed.
 Both verdicts were SIGNOFF PASS, and both record checks found the figures of r10 and r12 again
-(`runs/r10_r12_rebuild_and_revision_b.rst`). The commits after 65ccdfb change documents and `make views` only.
+(`runs/r10_r12_rebuild_and_revision_b.rst`). The commits after 65ccdfb change documents and the hand-off views
+only. The views of both revisions time alone, in a bare `sta` session for each mode at SS, TT and FF, to within
+0.04 ps of r13's sign-off slacks (run r14, `runs/r14_views.rst`).
 
 Open:
 - The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
@@ -104,8 +106,6 @@ Open:
 - The route ECO (`make route-eco`) is outside the flow. Its incremental route did not converge on r07's database
   (`runs/r06_r07_frozen_rtl.rst`), and r09 needed no ECO. Its retry on DRT-1231, now shared with revision B's script
   in `flow/eco_route.tcl`, was never needed by revision B.
-- The hand-off constraints source `flow/pdu_crossings.sdc` and the sign-off command's `/opt/signoff/sdc.tcl` (mean
-  clock arrival) by path, so they are read from the repository's root on a machine with that command.
 - CI took 22 and 25 minutes on clean clones of commits ef43051 and 65ccdfb, each with a `make signoff` running
   beside it, and 21 minutes alone on commit 64add5a, against an aim of 20. The flow through placement takes most of it, with the function checks running
   beside it.
@@ -136,7 +136,8 @@ missing.
 | `make revb`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
 | `make revb-paths` | setup and hold of the worst path through each net that revision B made |
 | `make compare-gds` | the two revisions' GDS differ only in metal and via layers from M1 up |
-| `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, SPEF, constraints by mode, and a Liberty model for each corner (without the ports' driving cell) |
+| `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, and for each of SS, TT and FF a SPEF, a Liberty model (without the ports' driving cell) and standalone constraints of each mode |
+| `make views-check`, `make revb-views-check` | the views timed alone against the sign-off report's slacks (`SIGNOFF_OUT=` names another sign-off folder) |
 | `make route-eco` | repair on the extracted parasitics of the routed design and incremental routing, outside the flow |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
 | `make early` | `signoff run --early` on the placed database |
