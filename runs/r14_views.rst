@@ -1,9 +1,11 @@
 r14: standalone hand-off views of both revisions
 ================================================
 
-r14 made the hand-off views of both revisions with the scripts of commit d00ef8f and timed them alone against the
-sign-off reports of r13. The flow folder held r13's layouts: the final databases have the sha256 sums that r13's
-reports list as inputs (``f64269f7...`` for revision A, ``e5404f1d...`` for revision B).
+r14 made the hand-off views of both revisions with the scripts of commit d00ef8f, and again with those of aaf5079,
+whose SDC header names its generator without a path, and timed both sets alone against the sign-off reports of r13.
+The two sets gave the same figures. The flow folder held r13's layouts: the final databases have the sha256 sums
+that r13's reports list as inputs (``f64269f7...`` for revision A, ``e5404f1d...`` for revision B). Each revision's
+views took 10 to 14 minutes with 2 threads, and each check about 4 minutes, the two revisions side by side.
 
 Cause
 -----
@@ -44,7 +46,7 @@ than taking any match.
 
    * - View
      - d39dc94
-     - d00ef8f (r14)
+     - aaf5079 (r14)
    * - SDC
      - two, each sourcing two files by path
      - six, one for each mode and corner, sourcing nothing
@@ -161,8 +163,9 @@ Not run
 -------
 
 - ``make views`` ran with ``-o`` on each revision's ``6_final.gds``, so that make left the flow's stages alone, on
-  the existing flow folder. It was not run from a clean checkout after ``make signoff``.
-- The check read r13's reports. No report of ``make signoff`` after d00ef8f exists yet.
+  the existing flow folder, and for revision B with the variables that ``make revb-views`` passes. Neither target
+  was run from a clean checkout after ``make signoff``.
+- The check read r13's reports. No report of ``make signoff`` after aaf5079 exists yet.
 - The Liberty models were not timed against the flat netlist. Only their arcs were counted (203 inputs with setup
   arcs in revision A and 204 in revision B, 294 outputs).
 - The LEF and the GDS were written and copied as before and not checked. Pulse width, minimum period and total

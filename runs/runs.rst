@@ -137,7 +137,7 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0 router, 0 judged DRC in 52 of 260 windows
      - equal to r10 and r12
    * - r14
-     - d00ef8f on r13's layouts
+     - aaf5079 on r13's layouts
      - hand-off views of both revisions, timed alone against r13's sign-off
      - +22.0 and +21.8
      - not compared
