@@ -426,11 +426,18 @@ FINAL_RESULTS ?= $(RESULTS)
 FINAL_PREFIX ?=
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-reva final-checks
+.PHONY: signoff signoff-reva final-checks release
 signoff:
 	@$(MAKE) --no-print-directory signoff-reva; reva=$$?; \
 		$(MAKE) --no-print-directory revb-signoff; revb=$$?; \
 		test $$reva -eq 0 -a $$revb -eq 0
+
+# the release run: both sign-offs under the release bars, where no item may
+# stay open, then both revisions' views timed alone against those sign-offs
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory views views-check
+	$(MAKE) --no-print-directory revb-views revb-views-check
 
 signoff-reva: gds
 	@mkdir -p build
