@@ -145,6 +145,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - n/a
      - n/a
      - equal to r10 and r12
+   * - r15
+     - 7e3066b (``v1.0``), clean checkout, ``make release``
+     - both revisions to GDS, sign-off under the release bars (PASS, PASS), own checks, GDS comparison, views
+     - +22.0 and +21.8
+     - 0
+     - +9.7 and +8.5
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows
+     - equal to r13, same final databases
 
 Records
 -------
@@ -158,3 +167,4 @@ Records
 - ``r08_r09_clean_rebuild_margins.rst``: the clean rebuild, and the repair margins that close setup and slew.
 - ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, revision B by spare-cell ECO, and r13.
 - ``r14_views.rst``: standalone hand-off views and their timing against the sign-off figures.
+- ``r15_release.rst``: the release run of release 1.0, compared figure by figure with r13.

@@ -10,13 +10,15 @@ and adds a CONTROL bit that sends divides to millicode.
 
 ![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
-The picture and the figures below come from run r10, a `make signoff` of commit ef43051 from a clean checkout that
-rebuilt revision A to GDS and gave **SIGNOFF PASS**, and from run r12, revision B made from r10's layout by the
-spare-cell ECO of commit e1efa73, which gave **SIGNOFF PASS** under its own configuration with the same limits.
-The project's own checks passed on both layouts. Run r13, a `make signoff` of commit 65ccdfb from a clean checkout,
-rebuilt both revisions with the same figures and gave SIGNOFF PASS for each.
+Release 1.0 is commit 7e3066b (tag `v1.0`). Its release run, r15, ran `make release` from a clean checkout with
+an empty `build/`: it rebuilt revision A to GDS and made revision B on that layout, signed off both under the
+release bars (`signoff run --release`, where no item may stay open) with **SIGNOFF PASS** for each, ran every own
+check on both layouts, and wrote and timed the hand-off views of both revisions. The figures below come from r15
+(`runs/r15_release.rst`, 147 minutes with 8 threads) and equal those of r13 and r10 to r12. The picture is from
+r10's layout, which r13 and r15 rebuilt with the same figures (r15's final databases have r13's sha256 sums). The
+commits after 7e3066b change documents and run records only.
 
-| Target | Specification | Revision A (r10) | Revision B (r12) | Source |
+| Target | Specification | Revision A (r15) | Revision B (r15) | Source |
 |---|---|---|---|---|
 | Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
 | Hold at FF | 8 ps uncertainty | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
@@ -25,8 +27,9 @@ rebuilt both revisions with the same figures and gave SIGNOFF PASS for each.
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
 | Multiply spacing | at most 32 cycles | 19 | 19 | bench, `test=workload` |
 | Divide spacing | at most 66 cycles | 64 | 64 | bench, `test=workload` |
-| Size | about 48,000 cells | 52,209 logic cells, 57,996 synthesized cells with buffers, ties and macros | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `eco/revb.tcl` |
+| Size | planned at about 48,000 cells, ceiling 96,000 | 52,209 logic cells, 9% over the plan (57,996 synthesized cells with buffers, ties and macros) | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `eco/revb.tcl` |
 | Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | unchanged | `make check-layout` |
+| Die area | at most 25,200 um<sup>2</sup>, fixed at RTL freeze | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | `signoff` goals |
 | Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
 | Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
 | SLVT share | at most 35% of cells | 14.1% | 14.1% | `make check-layout` |
@@ -37,6 +40,7 @@ rebuilt both revisions with the same figures and gave SIGNOFF PASS for each.
 | Metal-only respin | the two GDS differ only in metal and via layers | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `signoff` frozen |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `make check`, `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | 96.7% and 95% (draw 1) | `signoff` mutants |
+| Hand-off views | timed alone as signed off | worst setup and hold equal to 0.001 ps in both modes at SS, TT and FF, every compared figure within 0.03 ps | the same, within 0.04 ps | `make views-check` |
 
 Every timing and power figure that includes a macro rests on its typical-only model (derated 10%) and is an
 estimate.
@@ -62,6 +66,13 @@ places, base layers, ports and outline.
 | Preferred zero sign | 2 gates (INVx1, NAND2x1) | the sign-of-a input of the E3 sign select, from the clusters beside it |
 | Divide to millicode | 27 gates and 3 flops | CONTROL bit 1, the status code, the divide start, the CONTROL decode and read-back, and the port and access registers of `csr_wdata[1]` with its input buffer |
 
+A divide reads CONTROL bit 1 once, in its operand stage. `doc/interface.rst` gives the rule at the ports. With *Q*
+the `service_clk` edge that first samples `csr_req` high and *W* the first `clk` edge after *Q* + 1, a divide that
+starts before *W* reads the old value, one that starts after *W* reads the new one, either is allowed at *W*, and
+every divide accepted after `csr_ack` rises reads the new value. Revision B's `millicode` bench run writes the bit in mid-traffic with divides accepted, queued,
+started and running around each write, and after each reset alone. The reference model takes a revision switch, and
+revision B's bench checks its vectors against `tests/cases/ops_revb.hex` (`model/gen_cases.py --revision B`).
+
 The RTL of revision A registers `csr_wdata[1]` for the new bit, but nothing reads those two flops, so the
 floorplan's dead-logic removal took them out of the layout. Two spare flops on `service_clk` leaves rebuild them. The
 three spare flops take the names of their registers (`u_csr.data_port[1]`, `u_csr.access_data[1]`,
@@ -70,44 +81,39 @@ allows exactly that rename.
 
 ## Status
 
-Both revisions pass the whole `signoff` run, in both modes (`func`, `shift`) at the slow, typical and fast corners:
-function (bench, coverage, mutants, gate-level simulation of the synthesized and final netlists), structure,
-crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid, routing, DRC (on the 52
-of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing metal and vias (the
-kit has no LVS deck), parasitics, setup, hold, slew and capacitance, clocks, constraints and exceptions, power and
-static IR drop, and the goals. Revision B also passes the frozen check against revision A. The project's own checks
-pass on both final layouts: utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of
-every chain and the four-state simulation, and for revision B the GDS comparison with revision A.
-`signoff/pending` is empty.
+Both revisions pass the whole `signoff` run under the release bars, in both modes (`func`, `shift`) at the slow,
+typical and fast corners: function (bench, coverage, mutants, gate-level simulation of the synthesized and final
+netlists), structure, crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid,
+routing, DRC (on the 52 of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing
+metal and vias (the kit has no LVS deck), parasitics, setup, hold, slew and capacitance, clocks, constraints and
+exceptions, power and static IR drop, the goals (the die area among them) and the record of `runs/signoff.csv`.
+Revision B also passes the frozen check against revision A. The project's own checks pass on both final layouts:
+utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
+four-state simulation, and for revision B the GDS comparison with revision A. `signoff/pending` is empty.
 
-`make signoff` ran in one piece from a clean checkout of commit 65ccdfb (run r13, 122 minutes with 8 threads). It
-built revision A to GDS, signed it off, made revision B on that layout and signed it off, and every own check passed.
-Both verdicts were SIGNOFF PASS, and both record checks found the figures of r10 and r12 again
-(`runs/r10_r12_rebuild_and_revision_b.rst`). The commits after 65ccdfb change documents and the hand-off views
-only. The views of both revisions time alone, in a bare `sta` session for each mode at SS, TT and FF, to within
-0.04 ps of r13's sign-off slacks (run r14, `runs/r14_views.rst`).
+The hand-off views of both revisions (GDS, LEF, netlist, and for SS, TT and FF the SPEF, a Liberty model and a
+standalone SDC of each mode) were timed alone in a bare `sta` session against the release run's sign-off slacks
+(`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
-- The design is about 9% over its planned size (52,209 logic cells against about 48,000, `MUL_DIGITS` = 2;
-  `runs/r01_first_synthesis.rst`).
-- The sign-off limits give the planned size as 96,000 cells, twice the specification's 48,000, and no port budget
-  for the scan ports, `issue_ready` or any port in shift mode. `signoff/pdu_common.toml` adds those as the
-  specification gives them, for both revisions.
+- The design is 9% over its planned size: 52,209 logic cells at `MUL_DIGITS` = 2 against the first estimate of
+  47,300 (about 48,000). The divider and the multiplier account for the excess (`doc/plan.rst`, Size at RTL freeze).
+  The sign-off limits' 96,000 cells are a ceiling at twice the planned size, not the plan.
+- The sign-off limits give no output budget for `issue_ready` and no budget for the scan ports in either mode or for
+  any port in shift mode. `signoff/pdu_common.toml` adds those as the specification gives them, for both revisions.
 - Mutants: survivors 16 and 102 of the first draw and 90 of the second are equivalent by analysis (their proofs time
   out): 16 changes a digit choice that the final correction undoes, 102 needs a start in a write-back slot, which the
   sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low. In revision B the same
   two mutants of the first draw survive, numbered 16 and 101 there.
 - A comment in `rtl/pdu_csr.sv` says that the flop for bit 1 is kept in this revision. Synthesis keeps it, but the
   layout does not (above). The RTL is frozen, so the comment stays, and revision B's patch removes it.
-- The reference model and `tests/cases/ops.hex` follow revision A. Revision B's bench changes the vectors' expected
-  sign of an exact zero sum, and its own reference gives the rest.
-- The interface leaves open at which edge an operation in flight sees a change of CONTROL bit 1, so the bench
-  changes it only while the unit is idle.
+- The CONTROL bit 1 rule is stated with ideal clocks. In the layout the `clk` tree arrives about 0.25 ns after the
+  `service_clk` tree at SS, so a core must not rely on the outcome of a divide that starts within 0.3 ns before or
+  one `clk` cycle after *Q* + 1 (`doc/interface.rst`).
 - `flow/eco_route.tcl` retries revision B's detailed route on DRT-1231 (a pin without an access point). Revision B
   has never needed the retry, so that branch has not run.
-- CI took 22 and 25 minutes on clean clones of commits ef43051 and 65ccdfb, each with a `make signoff` running
-  beside it, and 21 minutes alone on commit 64add5a, against an aim of 20. The flow through placement takes most of it, with the function checks running
-  beside it.
+- The views' Liberty models were not timed against the flat netlist at a top level, and their LEF and GDS were not
+  checked apart from the sign-off of the layout they come from.
 
 ## Use
 
@@ -117,20 +123,24 @@ come from `$FLOW_HOME`.
 
 Test command (what CI runs first):
 
-    signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants
+    make check
 
-or `make check`. `.ci/run` runs it beside the flow through placement with its checks and `signoff run --early`
-(`make ci-flow`), and also runs the model's self-test, the scan shift and four-state simulations and the bad cases
-of the floorplan check, the place checks, the scan shift simulation, the four-state simulation and the bench's
-source rule. It installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is
-missing.
+which runs `signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutants` and the same for revision B
+(`signoff/pdu_revb.toml`, on the patched sources that `make revb-source` writes). `.ci/run` runs it beside the flow
+through placement (`make ci-flow`), and after placement the place and floorplan checks, `signoff run --early`, the
+scan shift simulation and their bad cases. Beside the flow it also runs the model's self-test, the four-state
+simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
+revision B's vectors. It installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when
+one is missing. On a clean clone of commit 7e3066b, with the release run building beside it, CI passed its 14 steps
+in 18.4 minutes, of which the flow through placement took 16.9.
 
 | Target | What it does |
 |---|---|
-| `make check` | bench, coverage and mutants under `signoff` |
-| `make model` | the reference model's self-test |
+| `make check` | bench, coverage and mutants of both revisions under `signoff` |
+| `make model` | the reference model's self-test, both revisions |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes |
 | `make signoff` | both revisions: `make signoff-reva`, then `make revb-signoff` |
+| `make release` | `make signoff` under the release bars, then both revisions' views and their standalone timing check |
 | `make signoff-reva` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
 | `make revb`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
 | `make revb-paths` | setup and hold of the worst path through each net that revision B made |
@@ -142,10 +152,11 @@ missing.
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
-| `make image` | the layout picture (`doc/pdu_layout.png` was made by it) |
+| `make image` | the layout picture (`doc/pdu_layout.png` was made by it, and `doc/pdu_place.png` with `IMAGE_ODB` set to the placed database) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
 | `make unit-map` | the final placement coloured by unit (`doc/pdu_units.png` was made by it) |
+| `make unit-cells` | the synthesized netlist's logic cells by unit |
 
 `build/` holds every result; make it a link to a folder outside the checkout to keep results between clones.
 
@@ -156,7 +167,7 @@ missing.
 | `rtl/` | SystemVerilog, one module per file; `pdu.sv` is the top |
 | `sim/` | two-port model of the register-file macro |
 | `tb/` | self-checking top-level bench |
-| `model/` | reference model and the generator of `tests/cases/ops.hex` |
+| `model/` | reference model of both revisions and the generator of `tests/cases/ops.hex` and `ops_revb.hex` |
 | `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the ECO's detailed route |
 | `eco/` | revision B: the RTL and bench patch, the spare-cell ECO script and its path report |
 | `signoff/` | sign-off configurations of both revisions, the specification's limits and the pending list |
