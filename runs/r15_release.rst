@@ -6,11 +6,11 @@ an empty ``HOME`` and 8 threads. It built revision A to GDS, signed it off under
 (``signoff run --release``, in which no item may stay open), ran the own checks on the final layout, made revision B
 on that layout with the spare-cell ECO, signed it off the same way with the own checks and the GDS comparison, and
 then wrote the hand-off views of both revisions and timed them alone against the two sign-off reports. The run took
-147 minutes (8,792 s), with the two release sign-offs of the next paragraph beside it for its first 30 and CI for 18 more.
+147 minutes (8,792 s), with the two sign-offs of the next paragraph beside it for its first 30 and CI for 18 more.
 
-Before r15, both release sign-offs were run on r13's layouts with the commit's scripts and benches (``signoff run
---release -j 4`` for each configuration, in the working build). Both gave SIGNOFF PASS, so the release bars asked
-nothing that r13 had not already met, and r15 started from the clean checkout at once.
+While r15 built its flow, both release sign-offs were also run on r13's layouts with the commit's scripts and
+benches (``signoff run --release -j 4`` for each configuration, in the working build), so that a fault of the
+release bars would show before r15 reached them. Both gave SIGNOFF PASS after 30 minutes.
 
 Sign-off
 --------
