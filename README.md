@@ -110,6 +110,10 @@ Open:
 - The CONTROL bit 1 rule is stated with ideal clocks. In the layout the `clk` tree arrives about 0.25 ns after the
   `service_clk` tree at SS, so a core must not rely on the outcome of a divide that starts within 0.3 ns before or
   one `clk` cycle after *Q* + 1 (`doc/interface.rst`).
+- Revision B's bench cannot tell the built bit from one that acts one `clk` edge later, because the rule's window
+  allows either outcome at *W*. A bit delayed by two edges fails the `millicode` run.
+- `scripts/unit_map.py` fails when a unit gets no placed cell or more than 1% of the logic cells match no unit. That
+  was seen on the floorplan database and on a copy with the shifter's cells renamed, which is not kept as a case.
 - `flow/eco_route.tcl` retries revision B's detailed route on DRT-1231 (a pin without an access point). Revision B
   has never needed the retry, so that branch has not run.
 - The views' Liberty models were not timed against the flat netlist at a top level, and their LEF and GDS were not
@@ -131,8 +135,8 @@ through placement (`make ci-flow`), and after placement the place and floorplan 
 scan shift simulation and their bad cases. Beside the flow it also runs the model's self-test, the four-state
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
 revision B's vectors. It installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when
-one is missing. On a clean clone of commit 7e3066b, with the release run building beside it, CI passed its 14 steps
-in 18.4 minutes, of which the flow through placement took 16.9.
+one is missing. On a clean clone of commit 177761e with nothing else running, CI passed its 14 steps in 16.1
+minutes, and on one of 7e3066b, with the release run building beside it, in 18.4.
 
 | Target | What it does |
 |---|---|
