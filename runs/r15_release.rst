@@ -1,7 +1,7 @@
 r15: release run of release 1.0
 ================================
 
-r15 ran ``make release`` in one piece from a clean clone of commit 7e3066b (tag ``v1.0``), with an empty ``build/``,
+r15 ran ``make release`` in one piece from a clean clone of commit 7e3066b, with an empty ``build/``,
 an empty ``HOME`` and 8 threads. It built revision A to GDS, signed it off under the release bars
 (``signoff run --release``, in which no item may stay open), ran the own checks on the final layout, made revision B
 on that layout with the spare-cell ECO, signed it off the same way with the own checks and the GDS comparison, and
@@ -37,8 +37,9 @@ Against r13
 -----------
 
 The final databases of both revisions have the sha256 sums of r13's (``f64269f7...`` for revision A,
-``e5404f1d...`` for revision B), so the flow and the ECO rebuilt r13's layouts bit for bit. The GDS files differ in
-their time stamps only. Every figure of the two sign-off reports was compared with r13's:
+``e5404f1d...`` for revision B), so on this machine the flow and the ECO rebuilt r13's layouts bit for bit. The
+GDS files differ in their time stamps only. A clean ``make signoff`` of commit 1a7a56b on another machine (8 threads)
+gave equal figures but other sha256 sums, so the figures repeat across machines and the bytes do not. Every figure of the two sign-off reports was compared with r13's:
 
 .. list-table:: Figures of the sign-off reports, r15 against r13
    :header-rows: 1

@@ -10,13 +10,24 @@ and adds a CONTROL bit that sends divides to millicode.
 
 ![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
-Release 1.0 is commit 7e3066b (tag `v1.0`). Its release run, r15, ran `make release` from a clean checkout with
-an empty `build/`: it rebuilt revision A to GDS and made revision B on that layout, signed off both under the
-release bars (`signoff run --release`, where no item may stay open) with **SIGNOFF PASS** for each, ran every own
-check on both layouts, and wrote and timed the hand-off views of both revisions. The figures below come from r15
+Release 1.0 is commit 7e3066b. Only the branch main is kept with the repository, so no tag marks it; `git tag -a
+v1.0 7e3066b` makes one in a clone. Its release run, r15, ran `make release` from a clean checkout with an empty
+`build/`: it rebuilt revision A to GDS and made revision B on that layout, signed off both under the release bars
+(`signoff run --release`, where no item may stay open) with **SIGNOFF PASS** for each, ran every own check on both
+layouts, and wrote and timed the hand-off views of both revisions. The figures below come from r15
 (`runs/r15_release.rst`, 147 minutes with 8 threads) and equal those of r13 and r10 to r12. The picture is from
-r10's layout, which r13 and r15 rebuilt with the same figures (r15's final databases have r13's sha256 sums). The
-commits after 7e3066b change documents and run records only.
+r10's layout, which r13 and r15 rebuilt with the same figures.
+
+On this machine r15's final databases have r13's sha256 sums, so the rebuild was bit for bit there. A clean `make
+signoff` of commit 1a7a56b with an empty `build/` on another machine (8 threads, 224 minutes) gave SIGNOFF PASS for
+both revisions, every own check passing and every figure of `runs/signoff.csv` equal, but final databases with other
+sha256 sums (64357ab5... for revision A, 18fd4884... for revision B). What repeats across machines is the figures,
+not the bytes.
+
+Release 1.1 is under way: the requirements hold the multiplier for 16 cycles at `MUL_DIGITS` = 2, and release 1.0
+holds it for 19. The RTL freeze is lifted for that change alone (see RTL freeze). So far the specification
+describes the 16-edge multiplier, the bench follows the occupancy that it measures and checks overlapping
+multiplies, and the RTL, the layout and the figures below are still release 1.0's.
 
 | Target | Specification | Revision A (r15) | Revision B (r15) | Source |
 |---|---|---|---|---|
@@ -25,7 +36,7 @@ commits after 7e3066b change documents and run records only.
 | Slew | the library's 0.32 ns | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
 | Add latency | 7 cycles | 7 | 7 | bench, `test=workload` |
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
-| Multiply spacing | at most 32 cycles | 19 | 19 | bench, `test=workload` |
+| Multiply spacing | 16 cycles at `MUL_DIGITS` = 2 (the locked limits allow 32) | 19, not met (release 1.1) | 19, not met | bench, `test=workload` |
 | Divide spacing | at most 66 cycles | 64 | 64 | bench, `test=workload` |
 | Size | planned at about 48,000 cells, ceiling 96,000 | 52,209 logic cells, 9% over the plan (57,996 synthesized cells with buffers, ties and macros) | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `eco/revb.tcl` |
 | Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | unchanged | `make check-layout` |
@@ -47,10 +58,12 @@ estimate.
 
 ## RTL freeze
 
-The RTL is frozen at commit a7be895. Its synthesis (run r07) gives 6,704.8 um<sup>2</sup> of standard cells
+The RTL was frozen at commit a7be895. Its synthesis (run r07) gives 6,704.8 um<sup>2</sup> of standard cells
 (57,996 cells with the macros, 52,209 of them logic) and 4,494.3 um<sup>2</sup> of macros (16 x 280.9). With the
 growth of 1.14 measured from synthesis to global route, 51% utilization in a 3:2 outline gives a die of
-194.4 x 129.6 um and a core of 190.08 x 125.28 um. Changes after the freeze go through the ECO flow.
+194.4 x 129.6 um and a core of 190.08 x 125.28 um. Changes after the freeze go through the ECO flow, with one
+exception: the freeze is lifted for release 1.1's multiplier change alone, because the requirements' 16-cycle hold
+is not met by the 19 edges that r15 measured (`bench_mul_cycles`). That change keeps the outline.
 
 ## Revision B
 
@@ -96,6 +109,9 @@ standalone SDC of each mode) were timed alone in a bare `sta` session against th
 (`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
+- Release 1.0 holds the multiplier for 19 edges per multiply, where the requirements give 16 cycles at
+  `MUL_DIGITS` = 2. The locked limits bound `mul_cycles` at 32, so sign-off passes. Release 1.1 changes the RTL for
+  this alone (`doc/plan.rst`, Long operations).
 - The design is 9% over its planned size: 52,209 logic cells at `MUL_DIGITS` = 2 against the first estimate of
   47,300 (about 48,000). The divider and the multiplier account for the excess (`doc/plan.rst`, Size at RTL freeze).
   The sign-off limits' 96,000 cells are a ceiling at twice the planned size, not the plan.
