@@ -707,7 +707,9 @@ Regions
 ~~~~~~~
 
 Each column's live-value select and operand register sit in the middle band (y 35.76 to 93.84) between its two
-pairs. The densities below are estimates from the unit cell counts on the first estimate of the die, and the
+pairs. The regions are bounded by the core edges and the macro columns, and their x ranges and areas are those of
+the layout as built (run r15). The area of a band that holds macros is that of its middle band, and the gap's excludes the
+keep-out. The cell areas are the estimates from the first unit cell counts, so the densities are estimates, and the
 placed density map decides the final split.
 
 .. list-table::
@@ -720,25 +722,25 @@ placed density map decides the final split.
      - Contents
      - Cells (um\ :sup:`2`)
    * - west band
-     - 1.08 to 56.68
-     - 3,289
+     - 2.16 to 60.20
+     - 3,371
      - issue register, decode, queue and sequencer along the west edge, S and C read select, store register, C
        operand register and bypass
-     - 841 (26%)
+     - 841 (25%)
    * - gap
-     - 56.68 to 97.54
-     - 4,938
+     - 60.20 to 95.36
+     - 4,180
      - keep-out, multiplier around it, load register and load write stage at the north edge, register port at the
        south edge
-     - 2,460 (50%)
+     - 2,460 (59%)
    * - A and B band
-     - 97.54 to 153.14
-     - 3,289
+     - 95.36 to 153.40
+     - 3,371
      - A and B read select, operand registers and bypass, divider digit selection and quotient
-     - 1,590 (48%)
+     - 1,590 (47%)
    * - east strip
-     - 153.14 to 191.70
-     - 4,872
+     - 153.40 to 192.24
+     - 4,865
      - divider remainder path, adder, shifter, result mux and register, completion register
      - 2,488 (51%)
 
@@ -794,13 +796,13 @@ placed within 10 um of the adder's E3 sign select.
 Placement as built
 ~~~~~~~~~~~~~~~~~~
 
-The figure shows revision A's final layout from run r10 with every standard cell coloured by its unit, and the table
+The figure shows revision A's final layout from run r15 with every standard cell coloured by its unit, and the table
 gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers are assigned by the
 module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``, ``u_rf.u_live_table``,
 ``u_adder``, ``u_shifter``, ``u_mul``, ``u_div``, ``u_complete``, ``u_csr``). The core reset synchronizer counts
 with the issue logic and the service reset synchronizers with the register port. A synthesized gate, which has no
 module path, takes the unit of the nearest register that it feeds, and a gate that feeds no register (an inverter
-ahead of an output port, for example) takes the unit of the register that drives it. Every logic cell of r10 found a
+ahead of an output port, for example) takes the unit of the register that drives it. Every logic cell of r15 found a
 unit in this way, and the script fails when more than 1% find none or when a class has no placed cell. Clock tree,
 repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and decap are left out. The vertical
 lines mark the x ranges of the region table. Revision B was not drawn, because its cells stand where those of
@@ -809,7 +811,7 @@ revision A do.
 .. figure:: pdu_units.png
    :width: 100%
 
-   Final placement of revision A by unit (run r10, ``make unit-map``)
+   Final placement of revision A by unit (run r15, ``make unit-map``)
 
 Shares are of the unit's cell area, counted by cell centre, and the x range holds the middle 90% of that area.
 
@@ -841,8 +843,8 @@ Shares are of the unit's cell area, counted by cell centre, and the x range hold
      - 88.7, 58.3
      - 15.8 to 139.4
      - 20%
-     - 27%
-     - 53%
+     - 25%
+     - 55%
      - 0%
    * - live-value table
      - 1,323
@@ -859,17 +861,17 @@ Shares are of the unit's cell area, counted by cell centre, and the x range hold
      - 138.7, 41.6
      - 93.0 to 169.2
      - 0%
-     - 10%
-     - 57%
-     - 34%
+     - 8%
+     - 59%
+     - 33%
    * - shift-and-round
      - 2,203
      - 284.8
      - 121.6, 59.3
      - 100.0 to 141.5
      - 0%
-     - 2%
-     - 97%
+     - 1%
+     - 98%
      - 0%
    * - multiplier
      - 17,158
@@ -877,17 +879,17 @@ Shares are of the unit's cell area, counted by cell centre, and the x range hold
      - 151.5, 74.6
      - 98.8 to 188.1
      - 0%
-     - 5%
-     - 40%
+     - 4%
+     - 41%
      - 55%
    * - divider
      - 20,167
      - 2,369.8
      - 50.2, 61.8
      - 8.6 to 94.1
-     - 59%
-     - 37%
-     - 3%
+     - 63%
+     - 32%
+     - 4%
      - 0%
    * - completion
      - 1,242
@@ -913,17 +915,17 @@ Shares are of the unit's cell area, counted by cell centre, and the x range hold
      - 99.3, 64.7
      - 14.7 to 178.7
      - 26%
-     - 24%
-     - 30%
+     - 19%
+     - 36%
      - 19%
    * - tree and repair
      - 6,881
      - 595.2
      - 98.8, 69.0
      - 17.7 to 171.2
-     - 23%
-     - 22%
-     - 45%
+     - 24%
+     - 20%
+     - 46%
      - 10%
 
 Global placement is timing-driven at a target density of 0.62, and the flow gives no unit a region or fence. Only
@@ -960,8 +962,7 @@ connections pulled it. The register positions quoted below were printed with the
   macros (``u_csr``, x 108.2 to 111.8, y 15.0 to 22.0), above the east half of its pins, which the pin placer spread
   over x 60.2 to 125.4 of the south edge.
 * The spare clusters stand on their grid in all four regions.
-* The macros stand where the macro table puts them. Note that the region boundaries at x 56.68 and 97.54 do not
-  coincide with the macro columns, and column C's east macros (x 51.84 to 60.20) reach into the gap.
+* The macros stand where the macro table puts them, and the region boundaries lie on their columns' edges.
 * The keep-out holds no cell (``make check-layout``), and the divider, not the multiplier, surrounds it.
 
 Late changes designed in

@@ -52,9 +52,6 @@ TIES = re.compile(r"^TIE(HI|LO)")
 LEFT_OUT = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 SYNTHESIZED = re.compile(r"^_\d+_$")
 
-# plan regions by x, west edge of each
-REGIONS = [("west band", 1.08), ("gap", 56.68), ("A and B band", 97.54), ("east strip", 153.14)]
-
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.readDb(args.odb)
@@ -225,6 +222,23 @@ for blockage in block.getBlockages():
 if not keepout:
     failures.append("keep-out: the database holds no placement blockage")
 
+# plan regions by x, west edge of each
+# the core edge and the macro columns on either side of the keep-out bound them
+core = block.getCoreArea()
+macro_boxes = [inst.getBBox() for inst in block.getInsts() if inst.getMaster().isBlock() and inst.isPlaced()]
+centre = (keepout[0][0] + keepout[0][2]) / 2 if keepout else core.xMin()
+west_macros = [box for box in macro_boxes if box.xMax() < centre]
+east_macros = [box for box in macro_boxes if box.xMin() > centre]
+if not west_macros or not east_macros:
+    print("FAIL regions: no keep-out, or no placed macro column on one side of it")
+    sys.exit(1)
+regions = [
+    ("west band", core.xMin() / dbu),
+    ("gap", max(box.xMax() for box in west_macros) / dbu),
+    ("A and B band", min(box.xMin() for box in east_macros) / dbu),
+    ("east strip", max(box.xMax() for box in east_macros) / dbu),
+]
+
 for name in classes:
     if not boxes[name]:
         failures.append(f"{name}: no placed cell ({unplaced[name]} unplaced)")
@@ -249,17 +263,17 @@ def quantile(points, axis, fraction):
 
 
 def region_shares(points):
-    shares = [0.0] * len(REGIONS)
+    shares = [0.0] * len(regions)
     total = sum(point[2] for point in points)
     for x, _, cell_area in points:
-        index = max([0] + [index for index, (_, west) in enumerate(REGIONS) if x >= west])
+        index = max([0] + [index for index, (_, west) in enumerate(regions) if x >= west])
         shares[index] += cell_area / total
     return shares
 
 
 print(f"unit map of {args.odb}")
 print(f"{'class':26} {'cells':>6} {'um2':>8} {'centroid x, y':>14} {'x 5% to 95%':>14} {'y 5% to 95%':>14}  "
-      + "  ".join(f"{region}" for region, _ in REGIONS))
+      + "  ".join(f"{region}" for region, _ in regions))
 for name in classes:
     points = spans[name]
     if not points:
@@ -269,7 +283,7 @@ for name in classes:
           f"{weighted_x[name] / area[name]:6.1f}, {weighted_y[name] / area[name]:5.1f} "
           f"{quantile(points, 0, 0.05):6.1f} to {quantile(points, 0, 0.95):5.1f} "
           f"{quantile(points, 1, 0.05):6.1f} to {quantile(points, 1, 0.95):5.1f}  "
-          + "  ".join(f"{share:{len(region)}.0%}" for share, (region, _) in zip(shares, REGIONS)))
+          + "  ".join(f"{share:{len(region)}.0%}" for share, (region, _) in zip(shares, regions)))
 print(f"{len(orphans)} of {logic} logic cells ({share:.2%}) match no unit; "
       f"{left_out} taps, fill and decap left out")
 for inst in orphans[:10]:
@@ -308,7 +322,7 @@ with open(args.boxes, "w") as output:
     json.dump({
         "dbu": dbu,
         "die": [die.xMin(), die.yMin(), die.xMax(), die.yMax()],
-        "regions": [[region, int(round(west * dbu))] for region, west in REGIONS],
+        "regions": [[region, int(round(west * dbu))] for region, west in regions],
         "classes": [{"name": name, "colour": colour, "boxes": boxes[name]} for name, colour in classes.items()]
                    + [{"name": KEEPOUT[0], "colour": KEEPOUT[1], "boxes": keepout}],
     }, output)
