@@ -748,7 +748,9 @@ Pins
 ~~~~
 
 Pins on the north and south edges are on M5 and those on the east and west edges on M4, at a 0.048 um track pitch,
-so every edge has far more tracks than pins.
+so every edge has far more tracks than pins. Each interface is held to its edge, and the south pins to x 60.16 to
+192.24, from about 10 um west of the keep-out to the core's east edge. The pin placer chooses the places within
+those limits, and the table gives the spans of run r15, which are the same on its placed and final databases.
 
 .. list-table::
    :header-rows: 1
@@ -759,16 +761,19 @@ so every edge has far more tracks than pins.
      - Ports and placement
    * - west
      - 53
-     - ``issue_*``, ``clk``, ``rst_n``, within the middle band next to the issue register
+     - ``issue_*`` at y 19.30 to 103.13, where all but the six ``issue_shift`` pins lie above y 86.5, level with the
+       issue register. ``rst_n`` is at y 88.72 and ``clk`` at y 125.68, near the north-west corner.
    * - north
      - 271
-     - ``load_*`` over the gap, ``store_*`` over column S
+     - ``load_*`` at x 62.98 to 145.37, over the gap and columns A and B. ``store_*`` at x 12.38 to 46.78 over
+       columns S and C, and seven of them at x 98.40 to 123.19 over column A.
    * - east
      - 148
-     - ``complete_*``, next to the completion register
+     - ``complete_*`` at y 2.78 to 94.97
    * - south
      - 90
-     - ``csr_*``, ``service_clk``, ``service_rst_n``, ``scan_*``, over the gap and the east strip
+     - ``csr_*`` at x 60.19 to 125.40, ``service_clk`` at x 110.32, ``service_rst_n`` at x 123.76 and ``scan_*`` at
+       x 60.29 to 158.62, over the gap and the A and B band. Only ``scan_in[6]`` reaches the east strip.
 
 Power grid
 ~~~~~~~~~~
