@@ -156,7 +156,7 @@ minutes, and on one of 7e3066b, with the release run building beside it, in 18.4
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
-| `make image` | the layout picture (`doc/pdu_layout.png` was made by it, and `doc/pdu_place.png` with `IMAGE_ODB` set to the placed database) |
+| `make image` | the layout picture of `IMAGE_ODB`, by default the final database (`doc/pdu_layout.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
 | `make unit-map` | the final placement coloured by unit (`doc/pdu_units.png` was made by it) |
