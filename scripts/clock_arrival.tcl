@@ -67,8 +67,11 @@ proc port_registers {bterm} {
 }
 
 # arrivals
-# latencies are the signoff helper's, midway between early and late, so the
-# figures match its own port and skew checks
+# the latencies come from ::clock_arrival::latencies in /opt/signoff/sdc.tcl,
+# which the functional constraints source. each is the propagated arrival of
+# a register's active clock edge at each corner, midway between the early and
+# late arrival, with the macros left out. signoff's port budgets and its skew
+# and port skew figures count from the same latencies.
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set clock_pins {}
 foreach clock {clk service_clk} {
