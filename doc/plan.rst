@@ -4,8 +4,8 @@ skink-PDU Specification
 The packed-decimal unit (PDU) is an execution unit of a mainframe core. It adds, subtracts, multiplies, divides
 with remainder, shifts and rounds, and compares signed decimal numbers of 31 digits, and it sets a condition code
 and reports invalid digits. It keeps its own copy of the core's 128 vector registers in 16 two-port SRAM macros.
-The unit is one flat block, ``pdu``, in ASAP7 at 937.5 MHz. It was planned at about 48,000 standard cells and
-measures 52,209 logic cells at RTL freeze (see Size at RTL freeze). There is one unit per core.
+The unit is one flat block, ``pdu``, in ASAP7 at 937.5 MHz. It was planned at about 48,000 standard cells, and
+release 1.0 measures 52,209 logic cells at RTL freeze (see Size at RTL freeze). There is one unit per core.
 
 Decoded operations arrive from vector issue on a valid/ready link, load data returns on a second link, store data
 leaves on a third and results leave on the completion link. A register port on a slower, asynchronous service
@@ -288,63 +288,229 @@ single-cycle operation waits for a long one only through the blanked slots and t
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 26 12 14 48
 
    * - Unit
      - Latency (edges)
-     - Make-up
+     - Occupancy (edges)
+     - Make-up of the latency
    * - multiplier, ``MUL_DIGITS`` = 2
      - 19
-     - operand set-up and the hard multiples of a (2), 16 accumulate cycles of two digits (31 / 2 rounded up),
-       final carry-propagate add (1)
+     - 16
+     - working operands with the hard multiples of a, and the first partial product (2), 16 accumulate cycles of
+       two digits (31 / 2 rounded up), final carry-propagate add (1)
    * - multiplier, ``MUL_DIGITS`` = 1
      - 34
+     - 31
      - as above with 31 accumulate cycles
    * - divider
+     - 64
      - 64
      - divisor multiples (1), 31 quotient digits of two cycles each, final correction (1)
 
 The latency counts from the edge *e* that samples the unit's start to the edge that loads its result into the
-unit's holding registers. The start is a one-cycle pulse in the E1 cycle of the operation's slot, so *e* is three
-edges after the slot. A unit can take a new start at any edge from *e* + latency, while it still holds the
-previous result. The sizing parameter ``MUL_DIGITS`` was to be set at the first synthesis to come nearest to 48,000
-cells. Both settings give more cells than that (the multiplier alone is 14,400 cells at 2 and 12,800 at 1), and at
-``MUL_DIGITS`` = 1 two multiplies back to back would complete 34 edges apart, two more than the workload bound
-below allows. ``MUL_DIGITS`` is therefore 2.
+unit's holding registers. The occupancy counts from *e* to the first edge that can sample the unit's next start.
+The start is a one-cycle pulse in the E1 cycle of the operation's slot, so *e* is three edges after the slot. The
+divider takes its next start once it holds its result. The multiplier takes it three edges earlier, while the
+previous multiply finishes its last partial product, its last accumulate and its final add, so its occupancy is its
+number of accumulate cycles.
+Release 1.0 held the multiplier for its whole latency, and its back-to-back multiplies complete 19 edges apart.
+
+The sizing parameter ``MUL_DIGITS`` was set once, at the first synthesis of release 1.0, to come nearest to 48,000
+cells. Both settings give more cells than that (the multiplier alone is 14,400 cells at 2 and 12,800 at 1). At 1,
+release 1.0 would have completed back-to-back multiplies 34 edges apart, two more than the workload bound below
+allows, and only 2 holds the multiplier for the 16 cycles of the requirements. ``MUL_DIGITS`` is therefore 2.
+
+Multiplier phases
+~~~~~~~~~~~~~~~~~
+
+A multiply loads the multiplier's registers at these edges, counted from the edge *e* that samples its start. Each
+enable leaves a flop and is decoded one edge ahead, because it drives a whole register bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Loaded
+   * - *e*
+     - staging registers: multiplicand a, the 31 multiplier digits of b, the high-half flag and the sign flags of a
+       and b
+   * - *e* + 1
+     - working multiplicand, multiplier digits, first picks, high-half flag and sign flags, and the multiples 3, 7
+       and 9 of a, formed from the staging multiplicand
+   * - *e* + 2
+     - first partial product, with the digit and pick shift
+   * - *e* + 3 to *e* + 17
+     - next partial products, with the digit and pick shift. The last, at *e* + 17, also loads the final add's
+       copies of the high-half and sign flags from the working flags.
+   * - *e* + 3 to *e* + 18
+     - sum and carry, 16 accumulates. The first loads the partial product alone, as if sum and carry were zero,
+       and loads the low carry with zero.
+   * - *e* + 4 to *e* + 18
+     - low product digits and the low carry
+   * - *e* + 19
+     - final add, condition code and status into the held result, from the final add's flag copies
+
+A start loads only the staging registers, and the working registers and the multiples are loaded from them one edge
+later, so every edge from *e* + 2 on is that of release 1.0. One phase counter decodes the front of a multiply, from
+*e* + 1 to its last partial product at *e* + 17. It restarts at *e* + 1 rather than at *e*, because at *e* it still
+decodes the enable of the previous multiply's last partial product, which acts at *e* + 1. The enable of the last
+partial product starts a chain of two enables for the tail: the last accumulate and the last low-digit load at
+*e* + 18, then the final add at *e* + 19.
+
+The next start can be sampled at *e'* = *e* + 16, and it meets the previous multiply in five places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 28 32
+
+   * - Place
+     - Multiply started at *e*
+     - Multiply started at *e'* = *e* + 16
+     - Rule
+   * - operands
+     - reads the working multiplicand, the picks and the multiples up to its last partial product at *e* + 17
+     - takes its operands at *e'* = *e* + 16
+     - The start loads the staging registers only. The working registers and the multiples load at
+       *e'* + 1 = *e* + 17, the edge that samples the last partial product from the old values.
+   * - digit shift
+     - its last partial product shifts the digits and picks at *e* + 17
+     - loads its first digits and picks at *e'* + 1 = *e* + 17
+     - The load has priority, because the last shift is never used.
+   * - clear
+     - last accumulate and last low-digit load at *e* + 18
+     - would clear sum, carry and low carry at *e'* + 2 = *e* + 18, as release 1.0 does
+     - There is no clear. The first accumulate at *e'* + 3 loads the partial product alone, and the low carry
+       loads zero at the same edge. The selection sits at the register input in place of the clear, so the
+       single-cycle accumulate loop gains no logic level.
+   * - flags
+     - final add at *e* + 19 reads the high-half and sign flags
+     - replaces the working flags at *e'* + 1 = *e* + 17
+     - The final add reads its own copies, loaded with the last partial product at *e* + 17.
+   * - control
+     - tail at *e* + 18 and *e* + 19
+     - front from *e'* + 1 = *e* + 17
+     - The phase counter serves the front alone and restarts at *e'* + 1. The tail runs from its chain of enables.
 
 Queue and blanked slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``issue_ready`` comes from a flop, so the value seen at edge *k* was decided before the operation accepted at
-*k* - 1 was decoded. A long operation accepted while its unit will be free at its E1, and while no earlier
-operation waits for that unit, starts in its own slot. Otherwise it enters a two-entry queue (decoded fields and
-register numbers). ``issue_ready`` is high at edge *k* only
-if the queue, counting every long operation accepted up to edge *k* - 2, has an entry free for each operation that
-can be accepted at edges *k* - 1 and *k*. It is therefore high at every edge with the queue empty, at most at every
-other edge while one entry waits, and low while both wait.
+*k* - 1 was decoded. A long operation accepted while its unit can take a start at the end of its E1, and while no
+earlier operation waits for that unit, starts in its own slot. Otherwise it enters a two-entry queue (decoded fields
+and register numbers). ``issue_ready`` is high at edge *k* only if the queue, counting every long operation accepted
+up to edge *k* - 2, has an entry free for each operation that can be accepted at edges *k* - 1 and *k*. It is
+therefore high at every edge with the queue empty, at most at every other edge while one entry waits, and low while
+both wait.
 
 A queued operation starts in an issue slot that the sequencer blanks by holding ``issue_ready`` low at that edge,
-decided one edge ahead, so that its start is sampled at or after the unit's free edge. It then reads its operands
-through R1 and R2 like any other operation. A long operation therefore reads its sources in its start slot, which
-can come many edges after it was accepted. The core never writes a source register of an accepted operation before
-that operation completes (see Visibility).
+decided one edge ahead, so that its start is sampled at or after *e* + occupancy of the operation running in its
+unit. It then reads its operands through R1 and R2 like any other operation. A long operation therefore reads its
+sources in its start slot, which can come many edges after it was accepted. The core never writes a source register
+of an accepted operation before that operation completes (see Visibility).
 
 Write-back slots
 ~~~~~~~~~~~~~~~~
 
 The write-back port and the completion port carry one result per edge. A long result is taken into the result
 register at edge *b* + 5 of a blanked slot *b*, in which nothing was issued, written at *b* + 6 and its completion
-sampled at *b* + 7. The sequencer grants *b* once the unit's result will be held by *b* + 5, taking the earliest
-slot not already blanked, and keeps it free by holding ``issue_ready`` low at *b*. When both units ask at one
-edge, the multiplier is granted first. Two long results never share
-a slot, so a multiply and a divide that finish together take successive free slots. A blanked slot serves either a
-queued start or a write-back, never both. A queued operation can still complete through its own slot (a data
-exception, or a divide with a zero divisor), and its completion would then meet the long result at *b* + 6. A unit
-releases its holding registers at the edge at which the result register takes the result.
+sampled at *b* + 7. A unit releases its holding registers at the edge at which the result register takes the
+result.
 
-With the unit and the slot free, a MUL accepted at *t* starts at *e* = *t* + 3, holds its result at *t* + 22,
-writes back in slot *t* + 18 and completes at *t* + 25. A DIV completes at *t* + 70 in the same way. Two multiplies
-back to back complete 19 edges apart and two divides 64 edges apart.
+The sequencer decides during the cycle after an edge *x* for the slot *x* + 2, because ``issue_ready`` for that slot
+is loaded at *x* + 1. It keeps two counts for each unit, both loaded at *e*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Count
+     - Loaded with
+     - Use
+   * - start
+     - the occupancy (16 or 64)
+     - An own-slot start at edge *t'* needs the count at 3 or less after *t'*, and a queued start planned after *x*
+       needs it at 5 or less, so that the start is sampled at *e* + occupancy or later.
+   * - write-back
+     - the latency (19 or 64)
+     - The unit requests a write-back slot after the edge *x* at which the count is 6, that is *x* = *e* + 13 for
+       the multiplier and *e* + 58 for the divider. A request granted after edge *x* is planned at *x* + 1 and
+       takes slot *b* = *x* + 2. Granted at once, the result is held at *e* + latency = *b* + 4 and taken at
+       *b* + 5.
+
+The divider's two counts are equal, so one counter serves both. When both units ask at one edge, the multiplier is
+granted first and the divider at the next edge. Requests go ahead of queued starts, and a queued start planned at
+the edge before a request takes the slot before, so the multiplier's request is never blocked. Two long results
+never share a slot, and a blanked slot serves either a queued start or a write-back, never both. A queued operation
+can still complete through its own slot (a data exception, or a divide with a zero divisor), and its completion
+would then meet the long result at *b* + 6.
+
+A single count for the multiplier, loaded with 16, would not do. It would place the request at *e* + 10 and the slot
+at *e* + 12, and the result register would take the held result at *e* + 17, two edges before the final add at
+*e* + 19 loads it.
+
+Two multiplies in flight
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A multiply started at *e* + 16 to *e* + 19 finds the one before still in the sequencer's books, until that one's
+result is taken at *e* + 20. The books then hold two multiplies, the earlier one, whose write-back slot is on its
+way through the pipeline, and the later one, which runs. The sequencer keeps the destination and tag of each. The
+earlier multiply's are taken into R1 by its write-back slot at *e* + 16, and travel with the slot, and the later
+multiply's are loaded at its start. For a multiply accepted at *t* and started in its own slot, and a second one
+started as early as the multiplier allows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Edge
+     - From *t*
+     - Event
+   * - *e*
+     - *t* + 3
+     - first start, both counts loaded
+   * - *e* + 13
+     - *t* + 16
+     - write-back request
+   * - *e* + 14
+     - *t* + 17
+     - request planned, ``issue_ready`` loaded low
+   * - *e* + 15
+     - *t* + 18
+     - blanked slot *b*
+   * - *e* + 16
+     - *t* + 19
+     - earliest second start *e'*, the first's destination and tag into R1
+   * - *e* + 19
+     - *t* + 22
+     - first final add, held result
+   * - *e* + 20
+     - *t* + 23
+     - held result into the result register (*b* + 5), holding registers released
+   * - *e* + 21
+     - *t* + 24
+     - register-file write (*b* + 6)
+   * - *e* + 22
+     - *t* + 25
+     - completion sampled (*b* + 7)
+   * - *e* + 29
+     - *t* + 32
+     - earliest second write-back request (*e'* + 13)
+   * - *e* + 35
+     - *t* + 38
+     - earliest second final add (*e'* + 19)
+
+Every held multiplier result is therefore taken into the result register one edge after its own final add, and 15
+edges or more before the next final add could replace it. The divider's holding registers are never at risk,
+because it takes no start before it holds its result. The multiplier asks for a slot at most once in 16 edges, so a
+divider request that meets it is granted at the next edge and waits at most one edge.
+
+With the unit and the slot free, a MUL accepted at *t* therefore completes at *t* + 25, as in release 1.0. A DIV
+completes at *t* + 70, or at *t* + 71 when a multiply's result took the write-back slot first. A multiply that waits
+in the queue behind another starts 16 edges after it, unless a divide's start or write-back takes the slot first, so
+back-to-back multiplies complete 16 edges apart, and back-to-back divides 64 edges apart. ``issue_ready`` keeps the
+rules above, with the blanked slots and the full queue of release 1.0.
 
 Early completions
 ~~~~~~~~~~~~~~~~~
@@ -583,15 +749,18 @@ of 2.16 um, so that both core edges lie on the row grid (0.27 um) and on the M4 
 pins meet the tracks at either edge. One step of height moves the utilization by about 1.7 points, so
 ``flow/floorplan.py`` takes the step that comes nearest 51%.
 
-At RTL freeze the die was fixed from measured area. Synthesis gives 6,704.8 um\ :sup:`2` of cells without macros.
-From synthesis to global route the cell area grew by a factor of 1.14 (scan flops, taps, spares, the clock tree, hold
-buffers and repair, run r04), which plans 7,643 um\ :sup:`2` of standard cells and 12,138 um\ :sup:`2` with the
-macros. The nearest die is 194.4 x 129.6 um, with a core of 190.08 x 125.28 um whose area less the keep-out is
-23,588 um\ :sup:`2`, a planned utilization of 51.5%. Utilization is measured on the final layout. All coordinates
-below are die coordinates in um.
+At the RTL freeze of release 1.0 the die was fixed from measured area. Synthesis gives 6,704.8 um\ :sup:`2` of
+cells without macros. From synthesis to global route the cell area grew by a factor of 1.14 (scan flops, taps,
+spares, the clock tree, hold buffers and repair, run r04), which plans 7,643 um\ :sup:`2` of standard cells and
+12,138 um\ :sup:`2` with the macros. The nearest die is 194.4 x 129.6 um, with a core of 190.08 x 125.28 um whose
+area less the keep-out is 23,588 um\ :sup:`2`, a planned utilization of 51.5%. Utilization is measured on the final
+layout. All coordinates below are die coordinates in um.
 
 Size at RTL freeze
 ~~~~~~~~~~~~~~~~~~
+
+The RTL of release 1.0 was frozen at commit a7be895. The freeze is lifted for release 1.1's multiplier change
+alone, because the requirements hold the multiplier for 16 cycles and release 1.0 holds it for 19 (run r15).
 
 The frozen RTL synthesizes to 52,209 logic cells with ``MUL_DIGITS`` = 2 (run r07), which is 57,996 cells with
 buffers, ties and macros, and about 9% over the first estimate of 47,300. The sign-off limits allow up to 96,000
@@ -654,8 +823,42 @@ position of the remainder update, without carry propagation, and its final corre
 and the restored remainder and sums each of the 32 digits. The multiplier's three precomputed multiples (3, 7 and 9
 times a) each take a full 31-digit decimal adder, as does its final carry-propagate add. The register file's read select lies in the operand stage's count,
 because its gates feed the operand registers, so the two are best read together (6,193 against 6,300). The control
-units came in under their estimates. ``MUL_DIGITS`` = 1 would save about 1,600 cells but spaces back-to-back
-multiplies 34 cycles apart, beyond the bound of 32, so it stays at 2 (run r01).
+units came in under their estimates. In release 1.0, ``MUL_DIGITS`` = 1 would have saved about 1,600 cells but
+spaced back-to-back multiplies 34 cycles apart, beyond the bound of 32, so it stays at 2 (run r01).
+
+Size of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The 16-edge multiplier adds registers to the multiplier and the sequencer, and little logic. The staging registers
+are read only during the cycle after the start, so they need a load enable only if they are not to load at every
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - Item
+     - Derivation
+     - Area (um\ :sup:`2`)
+   * - staging registers
+     - 251 scan flops (two of 31 digits, the high-half flag and two sign flags) x 0.3645 um\ :sup:`2`
+     - 91.5
+   * - final-add flag copies, tail enables, start count
+     - about 10 scan flops and their gates
+     - about 5
+   * - staging load enables
+     - none, or one AO22 of 0.131 um\ :sup:`2` per staging bit
+     - 0 to 33
+   * - total
+     - 1.3% to 1.7% of release 1.0's 7,429.7 um\ :sup:`2` of cells (run r15)
+     - 97 to 130
+   * - utilization
+     - total / 23,588 um\ :sup:`2` of core less keep-out, from release 1.0's 51.25%
+     - +0.4 to +0.55 point
+
+Release 1.1 therefore keeps release 1.0's outline of 194.4 x 129.6 um at about 51.7% to 51.8%, within the layout
+check's 50% to 52%. The upper bound leaves 47 to 80 um\ :sup:`2` for growth beyond this estimate in placement, the
+clock tree and repair.
 
 Keep-out
 ~~~~~~~~
@@ -794,22 +997,22 @@ placed within 10 um of the adder's E3 sign select.
 Placement as built
 ~~~~~~~~~~~~~~~~~~
 
-The figure shows revision A's final layout from run r10 with every standard cell coloured by its unit, and the table
-gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers are assigned by the
-module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``, ``u_rf.u_live_table``,
-``u_adder``, ``u_shifter``, ``u_mul``, ``u_div``, ``u_complete``, ``u_csr``). The core reset synchronizer counts
-with the issue logic and the service reset synchronizers with the register port. A synthesized gate, which has no
-module path, takes the unit of the nearest register that it feeds, and a gate that feeds no register (an inverter
-ahead of an output port, for example) takes the unit of the register that drives it. Every logic cell of r10 found a
-unit in this way, and the script fails when more than 1% find none or when a class has no placed cell. Clock tree,
-repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and decap are left out. The vertical
-lines mark the x ranges of the region table. Revision B was not drawn, because its cells stand where those of
-revision A do.
+The figure shows the final layout of release 1.0's revision A from run r10 with every standard cell coloured by its
+unit, and the table gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers are
+assigned by the module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``,
+``u_rf.u_live_table``, ``u_adder``, ``u_shifter``, ``u_mul``, ``u_div``, ``u_complete``, ``u_csr``). The core reset
+synchronizer counts with the issue logic and the service reset synchronizers with the register port. A synthesized
+gate, which has no module path, takes the unit of the nearest register that it feeds, and a gate that feeds no
+register (an inverter ahead of an output port, for example) takes the unit of the register that drives it. Every
+logic cell of r10 found a unit in this way, and the script fails when more than 1% find none or when a class has no
+placed cell. Clock tree, repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and decap are
+left out. The vertical lines mark the x ranges of the region table. Revision B was not drawn, because its cells
+stand where those of revision A do.
 
 .. figure:: pdu_units.png
    :width: 100%
 
-   Final placement of revision A by unit (run r10, ``make unit-map``)
+   Final placement of release 1.0, revision A, by unit (run r10, ``make unit-map``)
 
 Shares are of the unit's cell area, counted by cell centre, and the x range holds the middle 90% of that area.
 
