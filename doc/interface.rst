@@ -379,11 +379,28 @@ sampled high with its tag at that edge. So does every operation that completes e
 opcode, a DIV or REM with a zero divisor). These operations therefore complete in the order in which they were
 accepted, one per edge. A STORE accepted at *t* gives ``store_valid`` at *t* + 4 and never completes.
 
-A MUL, MULH, DIV or REM that runs completes at the write-back edge that the sequencer gives it. The earliest
-completion is at *t* + 25 for MUL and MULH (with ``MUL_DIGITS`` = 2) and at *t* + 70 for DIV and REM, when the unit
-and the write-back slot are free. A long operation's completion falls at an edge at which no single-cycle operation
-completes, because its write-back uses an issue slot in which nothing was accepted. Each accepted operation other
-than STORE completes exactly once.
+A MUL, MULH, DIV or REM that runs completes at the write-back edge that the sequencer gives it, counted from its
+start slot *s*. The start slot is the edge *t* at which the operation is accepted when its unit can take it at once,
+as it can for a lone operation, or the blanked slot at which it leaves the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Operation
+     - Completion
+   * - MUL, MULH (``MUL_DIGITS`` = 2)
+     - *s* + 25
+   * - DIV, REM
+     - *s* + 70, or *s* + 71 when a multiply's result took the write-back slot first
+
+Back-to-back multiplies complete 16 edges apart and back-to-back divides 64 edges apart. An operation that waits
+behind another of its unit leaves the queue that many edges after the other's start slot, unless the other unit's
+start or write-back takes the slot first, and never earlier. Release 1.0 completes back-to-back multiplies 19 edges
+apart, and its timing at the ports is otherwise that of release 1.1.
+
+A long operation's completion falls at an edge at which no single-cycle operation completes, because its write-back
+uses an issue slot in which nothing was accepted. Each accepted operation other than STORE completes exactly once.
 
 A store and a completion can be sampled at one edge. The two links are independent.
 
@@ -732,9 +749,10 @@ never has two writes of one register outstanding, so the conflict is outside its
 Long results at write-back
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write-back port takes one result per edge. A multiply and a divide whose results are ready at one edge are
-written back at successive free slots, and the order between them is free. A test must accept either order, must
-see each tag exactly once, and must still see every ADD and SUB complete exactly 7 edges after acceptance.
+The write-back port takes one result per edge. A multiply's result never waits for a divide's. When a multiply's
+and a divide's results are ready at one edge, the multiply is written back first and the divide at the next slot,
+which is the later DIV completion of Transfers. A test must see each tag exactly once and must still see every ADD
+and SUB complete exactly 7 edges after acceptance.
 
 A queued operation that completes through its own slot (a data exception, or a DIV or REM with a zero divisor)
 completes seven edges after that slot, which is never a write-back slot. Its completion and a long result
@@ -754,8 +772,8 @@ The queue holds two accepted long operations that wait for their unit. ``issue_r
 the queue has room for a long operation at that edge and at the edge before it, because it is decided before the
 operation accepted at the previous edge is decoded. With no operation waiting it stays high, with one waiting it is
 high at most at every other edge, and with two waiting it is low. No accepted operation is lost or reordered
-within its unit. A long operation waits in the queue until its unit is free, and single-cycle operations accepted
-after it complete before it.
+within its unit. A long operation waits in the queue until its unit can take it (see Transfers), and single-cycle
+operations accepted after it complete before it.
 
 Blanked slots
 ~~~~~~~~~~~~~
@@ -840,12 +858,10 @@ it is.
 CONTROL bit 1 and divides in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The start slot of a DIV or REM is the edge *s* at which it is accepted when it starts at once, or the blanked edge
-*s* at which it leaves the queue. The divide reads bit 1 once, in its operand stage, and edge *s* + 3 acts on it, so
-it sees every CONTROL write done at an edge up to and including *s* + 2. A divide that has started the divider runs
-to its normal completion whatever later writes do. Its completion edge gives its start slot: *s* + 7 for status 5
-or a zero divisor, and *s* + 70 for a divide that ran (*s* + 71 when a multiply's result took the write-back slot
-first).
+The start slot *s* of a DIV or REM is defined in Transfers. The divide reads bit 1 once, in its operand stage, and
+edge *s* + 3 acts on it, so it sees every CONTROL write done at an edge up to and including *s* + 2. A divide that
+has started the divider runs to its normal completion whatever later writes do. Its completion edge gives its start
+slot, which is seven edges before it for status 5 or a zero divisor, and as in Transfers for a divide that ran.
 
 The port does not show the edge at which a write is done, so the rule is stated from the request. Let *Q* be the
 ``service_clk`` edge at which ``csr_req`` is first sampled high, and *W* the first ``clk`` edge after *Q* + 1. The
