@@ -143,3 +143,80 @@ macro, the pin counts per edge and the cell total.
 
 The platform's simulation model of the macro is single-port and ORs writes into the word, so the wrapper is
 simulated with the project's own two-port model.
+
+Release 1.1: the multiplier held 16 cycles
+------------------------------------------
+
+Release 1.1 lets the multiplier take a start every 16 edges and keeps its latency of 19 (*skink-PDU
+Specification*, Long operations). The change was reviewed against the requirements, the plan's description of the
+change and release 1.0's specification, RTL and testbench. Cases were worked through it edge by edge, and release
+1.0's testbench was run on a 16-edge scratch model, made of two release 1.0 multipliers taking starts in turn behind
+a 16-edge start count. Five faults were shown, and the specification carries the fix for each. The scratch model
+and the fault patches named below are kept in ``tests/cases/mul16/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - A MULH of +10\ :sup:`30` by +10 is accepted at *t* and a MUL of -2 by +3 at *t* + 1, so the MUL starts at
+       *e* + 16. Final-add flag copies taken at *e* + 18 come from the working flags that the MUL replaced at
+       *e* + 17, and the MULH returns -0 with condition code 3 and status 3 instead of +1 with condition code 2.
+     - high
+     - The final add's copies of the high-half and sign flags are loaded with the last partial product at
+       *e* + 17.
+     - ``test=longops``: MUL and MULH pairs started 16, 17, 18 and 19 edges apart with opposite high-half flags
+       and signs, among them MULH +10\ :sup:`30` x +10 then MUL -2 x +3, checked against the reference model. It
+       must fail with ``late_flag_copy.patch``.
+   * - 16
+     - Sweep 1 of release 1.0's early-completion case places its multiplies 63 + *delta* - 19 (or - 38) edges
+       after a divide, so that the early operation's start slot falls *delta* edges from the divide's write-back
+       slot. With a 16-edge occupancy every offset drops by 3 (or 6), none reaches 6, and the bench stops with "no
+       queued early completion started 6 edges from the DIV write-back" on a correct design (seeds 1 to 5 on the
+       scratch model).
+     - high
+     - The bench measures each long unit's occupancy, as it measures the latency, and derives the sweep targets
+       from it. The bench is revised and locked before the RTL changes.
+     - ``test=longops`` on release 1.0 and on the scratch model (``make bench-mul16``), reaching on the model every
+       sweep offset that it reaches on release 1.0. With its targets held at 19 edges (``fixed_offsets.patch``) it
+       must fail on the model.
+   * - 17
+     - One count for starts and write-back, loaded with 16, requests the write-back slot at *e* + 10 and blanks
+       slot *e* + 12. The result register takes the held result at *e* + 17, before the final add at *e* + 19, so
+       a stale result is written and the MUL completes at *t* + 22 instead of *t* + 25.
+     - medium
+     - The write-back keeps its own count, loaded with 19, and requests its slot at *e* + 13 as in release 1.0.
+       Only the start rules use the 16-edge count.
+     - ``test=longops``: a lone MUL due at *t* + 25. ``make bench-bounds`` (``tb/pdu_bounds.sv``): every held
+       multiplier result is taken into the result register after its own final add and before the next one, and
+       a divider write-back request waits at most one edge. ``one_count.patch`` and ``divider_late.patch`` must
+       each fail its assertion.
+   * - 18
+     - At *e* + 17 the last partial product of a multiply shifts the multiplier digits and picks while the
+       multiply started at *e* + 16 loads its first ones. If the shift wins, the second multiply's first partial
+       product uses stale picks.
+     - low
+     - The load has priority over the shift, which is never used.
+     - ``test=longops``: random back-to-back MUL and MULH pairs and streams with divides finishing among them,
+       checked against the reference model. It must fail with ``shift_first.patch``.
+   * - 19
+     - The change was first put at under 1% of the cell area, but 250 scan flops of 0.3645 um\ :sup:`2` are
+       91 um\ :sup:`2`, 1.2% of release 1.0's 7,430 um\ :sup:`2` before their enables.
+     - low
+     - The specification derives 97 to 130 um\ :sup:`2` with the enables (1.3% to 1.7%), which raises the
+       utilization of release 1.0's outline by 0.4 to 0.55 point, to about 51.7% to 51.8%.
+     - ``make check-layout`` on release 1.1's final layout: utilization within 50% to 52%
+
+.. rows of the second review of the release 1.1 change go here, numbered from 20
+
+The review also worked through, and found sound, the phase table against release 1.0's RTL, the staging registers
+for the operands, the clear's replacement at the register input (no logic level added to the accumulate loop), the
+phase counter restarting one edge after a start, and the write-back priority (a multiplier result taken at
+*e* + 20, a divider request waiting at most one edge). The other checks of release 1.0's testbench (a lone MUL at
+*t* + 25, the queue filling, multiply starts across a divide's finish, the random, directed, exception and reset
+runs) passed on the scratch model.
