@@ -418,8 +418,8 @@ register at edge *b* + 5 of a blanked slot *b*, in which nothing was issued, wri
 sampled at *b* + 7. A unit releases its holding registers at the edge at which the result register takes the
 result.
 
-The sequencer decides during the cycle after an edge *x* for the slot *x* + 2, because ``issue_ready`` for that slot
-is loaded at *x* + 1. It keeps two counts for each unit, both loaded at *e*:
+The sequencer plans a blanked slot during the cycle after an edge *x* for slot *x* + 2, because ``issue_ready`` for
+that slot is loaded at *x* + 1. It keeps two counts for each unit, both loaded at *e*:
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +430,9 @@ is loaded at *x* + 1. It keeps two counts for each unit, both loaded at *e*:
      - Use
    * - start
      - the occupancy (16 or 64)
-     - An own-slot start at edge *t'* needs the count at 3 or less after *t'*, and a queued start planned after *x*
-       needs it at 5 or less, so that the start is sampled at *e* + occupancy or later.
+     - An operation accepted at *t'* can start in its own slot only with the count at 3 or less after *t'*, and a
+       queued start can be planned after *x* only with the count at 5 or less after *x*. Either start is then
+       sampled at *e* + occupancy or later.
    * - write-back
      - the latency (19 or 64)
      - The unit requests a write-back slot after the edge *x* at which the count is 6, that is *x* = *e* + 13 for
