@@ -325,7 +325,8 @@ Multiplier phases
 ~~~~~~~~~~~~~~~~~
 
 A multiply loads the multiplier's registers at these edges, counted from the edge *e* that samples its start. Each
-enable leaves a flop and is decoded one edge ahead, because it drives a whole register bank.
+enable leaves a flop, because it drives a whole register bank. The flop is loaded one edge before the load that it
+enables, from the value that the phase counter takes at that same edge.
 
 .. list-table::
    :header-rows: 1
@@ -353,11 +354,16 @@ enable leaves a flop and is decoded one edge ahead, because it drives a whole re
      - final add, condition code and status into the held result, from the final add's flag copies
 
 A start loads only the staging registers, and the working registers and the multiples are loaded from them one edge
-later, so every edge from *e* + 2 on is that of release 1.0. One phase counter decodes the front of a multiply, from
-*e* + 1 to its last partial product at *e* + 17. It restarts at *e* + 1 rather than at *e*, because at *e* it still
-decodes the enable of the previous multiply's last partial product, which acts at *e* + 1. The enable of the last
-partial product starts a chain of two enables for the tail: the last accumulate and the last low-digit load at
-*e* + 18, then the final add at *e* + 19.
+later. Release 1.0 loads the working registers at *e* and clears sum, carry and low carry at *e* + 2. Every other
+load falls at the edge of release 1.0, and the clear is replaced by the selection of the first accumulate at
+*e* + 3.
+
+One phase counter decodes the front of a multiply, up to its last partial product at *e* + 17. The enable of the
+working registers and the multiples is loaded at *e* from the start itself. The counter takes at *e* + 1 the value
+that release 1.0's counter has there and counts on from it. It cannot restart at *e*, because the value that it
+takes at *e* is decoded into the enable of the previous multiply's last partial product, which acts at *e* + 1. The
+enable of the last partial product starts a chain of two enables for the tail: the last accumulate and the last
+low-digit load at *e* + 18, then the final add at *e* + 19.
 
 The next start can be sampled at *e'* = *e* + 16, and it meets the previous multiply in five places:
 
@@ -397,18 +403,24 @@ Queue and blanked slots
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``issue_ready`` comes from a flop, so the value seen at edge *k* was decided before the operation accepted at
-*k* - 1 was decoded. A long operation accepted while its unit can take a start at the end of its E1, and while no
-earlier operation waits for that unit, starts in its own slot. Otherwise it enters a two-entry queue (decoded fields
-and register numbers). ``issue_ready`` is high at edge *k* only if the queue, counting every long operation accepted
-up to edge *k* - 2, has an entry free for each operation that can be accepted at edges *k* - 1 and *k*. It is
-therefore high at every edge with the queue empty, at most at every other edge while one entry waits, and low while
-both wait.
+*k* - 1 was decoded. A start of a unit is committed while it is planned or its operation is in the I, R1 or R2
+stage, that is until the operation leaves R2, three edges after its slot (at *e* when it starts). A long operation
+accepted at *t* is decoded in the cycle after *t*, and the sequencer then decides where it starts. It starts in its
+own slot only if no start of its unit is committed, no earlier operation waits for that unit and the unit's start
+count allows it (see Write-back slots). Otherwise it enters a two-entry queue (decoded fields and register numbers).
+A committed start counts as a start even when its operation then completes early (see Early completions).
+``issue_ready`` is high at edge *k* only if the queue, counting every long operation accepted up to edge *k* - 2,
+has an entry free for each operation that can be accepted at edges *k* - 1 and *k*. It is therefore high at every
+edge with the queue empty, at most at every other edge while one entry waits, and low while both wait.
 
 A queued operation starts in an issue slot that the sequencer blanks by holding ``issue_ready`` low at that edge,
-decided one edge ahead, so that its start is sampled at or after *e* + occupancy of the operation running in its
-unit. It then reads its operands through R1 and R2 like any other operation. A long operation therefore reads its
-sources in its start slot, which can come many edges after it was accepted. The core never writes a source register
-of an accepted operation before that operation completes (see Visibility).
+decided one edge ahead. Its start is planned only while no other start of its unit is committed and the start count
+allows it, so that its start is sampled at or after *e* + occupancy of the operation running in its unit. The counts
+are loaded only at *e*, so with two operations of one unit in the queue it is the commitment that keeps the second
+from being planned before the first has loaded them. The queued operation then reads its operands through R1 and R2
+like any other operation. A long operation therefore reads its sources in its start slot, which can come many edges
+after it was accepted. The core never writes a source register of an accepted operation before that operation
+completes (see Visibility).
 
 Write-back slots
 ~~~~~~~~~~~~~~~~
@@ -432,7 +444,7 @@ that slot is loaded at *x* + 1. It keeps two counts for each unit, both loaded a
      - the occupancy (16 or 64)
      - An operation accepted at *t'* can start in its own slot only with the count at 3 or less after *t'*, and a
        queued start can be planned after *x* only with the count at 5 or less after *x*. Either start is then
-       sampled at *e* + occupancy or later.
+       sampled at *e* + occupancy or later. Both also need the unit free of a committed start.
    * - write-back
      - the latency (19 or 64)
      - The unit requests a write-back slot after the edge *x* at which the count is 6, that is *x* = *e* + 13 for
@@ -440,12 +452,20 @@ that slot is loaded at *x* + 1. It keeps two counts for each unit, both loaded a
        takes slot *b* = *x* + 2. Granted at once, the result is held at *e* + latency = *b* + 4 and taken at
        *b* + 5.
 
-The divider's two counts are equal, so one counter serves both. When both units ask at one edge, the multiplier is
-granted first and the divider at the next edge. Requests go ahead of queued starts, and a queued start planned at
-the edge before a request takes the slot before, so the multiplier's request is never blocked. Two long results
-never share a slot, and a blanked slot serves either a queued start or a write-back, never both. A queued operation
-can still complete through its own slot (a data exception, or a divide with a zero divisor), and its completion
-would then meet the long result at *b* + 6.
+The divider's two counts are equal, so one counter serves both. After each edge *x* the sequencer plans slot *x* + 2
+in this order:
+
+#. A write-back, when a unit requests one. When both units ask at one edge, the multiplier is granted first and the
+   divider at the next edge.
+#. Otherwise a queued start, unless one was planned after *x* - 1 for slot *x* + 1. It is given to the oldest queue
+   entry whose unit is free of a committed start and has its start count at 5 or less, so when a queued MUL and a
+   queued DIV could both start, the one accepted first is planned.
+
+A queued operation therefore starts in the first slot, from the earliest one that its unit allows, that no
+write-back has taken and that does not directly follow another queued start. A queued start planned at the edge
+before a request takes the slot before, so the multiplier's request is never blocked. Two long results never share
+a slot, and a blanked slot serves either a queued start or a write-back, never both, because a queued operation can
+still complete through its slot (see Early completions) and would then meet the long result at *b* + 6.
 
 A single count for the multiplier, loaded with 16, would not do. It would place the request at *e* + 10 and the slot
 at *e* + 12, and the result register would take the held result at *e* + 17, two edges before the final add at
@@ -509,22 +529,29 @@ divider request that meets it is granted at the next edge and waits at most one 
 
 With the unit and the slot free, a MUL accepted at *t* therefore completes at *t* + 25, as in release 1.0. A DIV
 completes at *t* + 70, or at *t* + 71 when a multiply's result took the write-back slot first. A multiply that waits
-in the queue behind another starts 16 edges after it, unless a divide's start or write-back takes the slot first, so
-back-to-back multiplies complete 16 edges apart, and back-to-back divides 64 edges apart. ``issue_ready`` keeps the
-rules above, with the blanked slots and the full queue of release 1.0.
+in the queue behind one that runs starts 16 edges after it when that slot is free (see Write-back slots), and
+otherwise in the next free one, so back-to-back multiplies complete 16 edges apart, and back-to-back divides 64
+edges apart. ``issue_ready`` keeps the rules above, with the blanked slots and the full queue of release 1.0.
 
 Early completions
 ~~~~~~~~~~~~~~~~~
 
 These operations complete through the single-cycle pipeline, exactly seven edges after their slot, write nothing
-and never start or hold a long unit:
+and never start a long unit or load its counts:
 
 * any operation with a data exception (status 1),
 * DIV or REM with a zero divisor, found in the operand stage (status 2),
 * a reserved opcode (status 4).
 
 A quotient that needs more than 31 digits is found by the divider and reported at its write-back with status 2.
-The slot of a queued operation is its blanked start slot.
+The slot of an operation is the edge at which it is accepted, and for a long operation that waited in the queue it
+is the blanked start slot.
+
+For a MUL, MULH, DIV or REM among them the exception is found only in R2, so its start stays committed until it
+leaves R2 at *s* + 3. An operation of its unit accepted at *s* + 1 or *s* + 2 therefore enters the queue and is
+planned after *s* + 3 at the earliest, for slot *s* + 5, while one accepted from *s* + 3 on can start in its own
+slot. The start count left by the unit's previous start has run out by then, since it had to allow this start. The
+completion edges of such cases are given in *skink-PDU Interface*, section Transfers.
 
 Registers
 ---------
@@ -1196,7 +1223,8 @@ Divide to millicode
 
 In the next revision bit 1 of CONTROL sends DIV and REM to millicode. Such an operation completes through the
 single-cycle pipeline with status 5 (millicode assist), writes nothing, gives condition code 0 and never starts the
-divider. A data exception still takes priority. This revision provides the reserved bit, which reads zero, the
+divider. Like a divide with a zero divisor, it holds the divider's commitment until it leaves R2 (see Early
+completions). A data exception still takes priority. This revision provides the reserved bit, which reads zero, the
 divide early-completion path and status code 5. The new bit's flop is a spare scan flop joined to the nearest clock
 leaf and scan chain. The RTL also registers ``csr_wdata[1]`` through the port and access registers, but nothing
 reads those two flops, so the floorplan's dead-logic removal takes them out of the layout. Revision B rebuilds them
