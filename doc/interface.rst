@@ -374,14 +374,13 @@ mode ``scan_enable`` and the chain ports keep 40% of their own clock's period. `
 Transfers
 ---------
 
-An ADD, SUB, SRP or CMP accepted at edge *t* completes at edge *t* + 7, meaning that ``complete_valid`` is
-sampled high with its tag at that edge. So does every operation that completes early (a data exception, a reserved
-opcode, a DIV or REM with a zero divisor). These operations therefore complete in the order in which they were
-accepted, one per edge. A STORE accepted at *t* gives ``store_valid`` at *t* + 4 and never completes.
+An ADD, SUB, SRP or CMP accepted at edge *t* completes at edge *t* + 7, meaning that ``complete_valid`` is sampled
+high with its tag at that edge. A STORE accepted at *t* gives ``store_valid`` at *t* + 4 and never completes.
 
-A MUL, MULH, DIV or REM that runs completes at the write-back edge that the sequencer gives it, counted from its
-start slot *s*. The start slot is the edge *t* at which the operation is accepted when its unit can take it at once,
-as it can for a lone operation, or the blanked slot at which it leaves the queue.
+A MUL, MULH, DIV or REM has a start slot *s*. It is the edge *t* at which the operation is accepted when it starts
+at once, or the blanked slot at which it leaves the queue. An operation that runs completes at the write-back edge
+that the sequencer gives it, counted from *s*, and its write-back slot is the blanked slot seven edges before its
+completion.
 
 .. list-table::
    :header-rows: 1
@@ -394,10 +393,66 @@ as it can for a lone operation, or the blanked slot at which it leaves the queue
    * - DIV, REM
      - *s* + 70, or *s* + 71 when a multiply's result took the write-back slot first
 
-Back-to-back multiplies complete 16 edges apart and back-to-back divides 64 edges apart. An operation that waits
-behind another of its unit leaves the queue that many edges after the other's start slot, unless the other unit's
-start or write-back takes the slot first, and never earlier. Release 1.0 completes back-to-back multiplies 19 edges
-apart, and its timing at the ports is otherwise that of release 1.1.
+The multiplier's occupancy is 16 edges and the divider's 64. A long operation accepted at *t* starts at once when
+all of these hold:
+
+* no earlier operation of its unit waits in the queue,
+* no earlier operation of its unit has its slot at *t* - 2 or *t* - 1, even one that then completes early,
+* *t* is at least *s'* + occupancy, where *s'* is the start slot of the last operation that started its unit.
+
+Otherwise it waits in the queue and leaves it in the first slot, from its earliest slot on, that is not a write-back
+slot and does not directly follow another queued operation's start slot. Its earliest slot is *t* + 3, unless the
+operation of its unit just before it gives a later one, which is that operation's slot plus the occupancy if it
+started the unit, or its slot plus 5 if it completed early. When a queued multiply and a queued divide would take
+the same slot, the one accepted first takes it. Operations of one unit start in the order in which they were
+accepted, so back-to-back multiplies complete 16 edges apart and back-to-back divides 64 edges apart.
+
+An operation that completes early (a data exception, a reserved opcode, a DIV or REM with a zero divisor) writes
+nothing and completes seven edges after its slot. Its slot is the edge *t* at which it is accepted, except for a
+long operation that waited in the queue, whose slot is its blanked start slot. The operations that complete at
+*t* + 7 therefore complete in the order in which they were accepted, one per edge, and an early completion from the
+queue falls at an edge at which nothing else completes.
+
+These cases count edges from the first acceptance. An invalid operand a gives a data exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Accepted at
+     - Start slots
+     - Completions
+     - Completions, release 1.0
+   * - MUL 0, MUL 1, MUL 2
+     - 0, 16, 32
+     - 25, 41, 57
+     - 25, 44, 63
+   * - MUL 0, MUL with invalid a 1, MUL 2
+     - 0, 16, 21
+     - 25, 23 (status 1), 46
+     - 25, 26 (status 1), 49
+   * - MUL with invalid a 0, MUL 1
+     - 0, 5
+     - 7 (status 1), 30
+     - as release 1.1
+   * - MUL with invalid a 0, MUL 3
+     - 0, 3
+     - 7 (status 1), 28
+     - as release 1.1
+   * - MUL 0, MUL 15 (slot 18 is the first one's write-back)
+     - 0, 19
+     - 25, 44
+     - as release 1.1
+   * - DIV 0, DIV 1, MUL 48, MUL 50
+     - 0, 64, 48, 67
+     - 70, 134, 73, 92
+     - as release 1.1
+   * - DIV 0, MUL 48, MUL 50, DIV 53
+     - 0, 48, 64, 67
+     - 70, 73, 89, 137
+     - 70, 73, 92, 134
+
+Release 1.0 has a multiplier occupancy of 19 edges, and its timing at the ports is otherwise that of release 1.1.
 
 A long operation's completion falls at an edge at which no single-cycle operation completes, because its write-back
 uses an issue slot in which nothing was accepted. Each accepted operation other than STORE completes exactly once.
@@ -754,9 +809,9 @@ and a divide's results are ready at one edge, the multiply is written back first
 which is the later DIV completion of Transfers. A test must see each tag exactly once and must still see every ADD
 and SUB complete exactly 7 edges after acceptance.
 
-A queued operation that completes through its own slot (a data exception, or a DIV or REM with a zero divisor)
-completes seven edges after that slot, which is never a write-back slot. Its completion and a long result
-written back near the same edge therefore appear at different edges, and both tags complete exactly once.
+A queued operation that completes early does so seven edges after its start slot, which is never a write-back
+slot. Its completion and a long result written back near the same edge therefore appear at different edges, and
+both tags complete exactly once.
 
 Sources of a queued operation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -850,10 +905,10 @@ two ways.
        written and the divider does not start. A data exception still gives status 1, and a zero divisor gives
        status 5.
 
-A divide accepted while another divide is queued or running waits in the queue as in this revision, also when it
-will go to millicode, and then completes seven edges after its blanked start slot. Millicode divides that follow
-each other closely therefore complete at the queue's pace rather than every cycle. A service reset leaves bit 1 as
-it is.
+A divide that will go to millicode waits in the queue by the rules of this revision (see Transfers) and then
+completes seven edges after its blanked start slot. Like a divide with a zero divisor, it makes a divide accepted
+one or two edges after it wait. Millicode divides offered at every edge from edge 0 on therefore complete every five
+edges (7, 12, 17, 22 and so on) rather than every cycle. A service reset leaves bit 1 as it is.
 
 CONTROL bit 1 and divides in flight
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
