@@ -147,12 +147,12 @@ simulated with the project's own two-port model.
 Release 1.1: the multiplier held 16 cycles
 ------------------------------------------
 
-Release 1.1 lets the multiplier take a start every 16 edges and keeps its latency of 19 (*skink-PDU
-Specification*, Long operations). The change was reviewed against the requirements, the plan's description of the
-change and release 1.0's specification, RTL and testbench. Cases were worked through it edge by edge, and release
-1.0's testbench was run on a 16-edge scratch model, made of two release 1.0 multipliers taking starts in turn behind
-a 16-edge start count. Five faults were shown, and the specification carries the fix for each. The scratch model
-and the fault patches named below are kept in ``tests/cases/mul16/``.
+Release 1.1 lets the multiplier take a start every 16 edges and keeps its latency of 19 (*skink-PDU Specification*,
+Long operations). The change was reviewed against the requirements, the plan's description of the change and release
+1.0's specification, RTL and testbench. Cases were worked through it edge by edge, and release 1.0's testbench was
+run on a 16-edge scratch model, made of two release 1.0 multipliers taking starts in turn behind a 16-edge start
+count. Five faults were shown, and the specification carries the fix for each. The scratch model and the bad inputs
+named below are kept in ``tests/cases/mul16/``.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +170,9 @@ and the fault patches named below are kept in ``tests/cases/mul16/``.
      - high
      - The final add's copies of the high-half and sign flags are loaded with the last partial product at
        *e* + 17.
-     - ``test=longops``: MUL and MULH pairs started 16, 17, 18 and 19 edges apart with opposite high-half flags
-       and signs, among them MULH +10\ :sup:`30` x +10 then MUL -2 x +3, checked against the reference model. It
-       must fail with ``late_flag_copy.patch``.
+     - ``test=longops``: MUL and MULH pairs started 16, 17, 18 and 19 edges apart with opposite high-half flags and
+       signs, among them MULH +10\ :sup:`30` x +10 then MUL -2 x +3, checked against the reference model. It must
+       fail on a bad input in ``tests/cases/`` that takes the flag copies at *e* + 18.
    * - 16
      - Sweep 1 of release 1.0's early-completion case places its multiplies 63 + *delta* - 19 (or - 38) edges
        after a divide, so that the early operation's start slot falls *delta* edges from the divide's write-back
@@ -183,8 +183,8 @@ and the fault patches named below are kept in ``tests/cases/mul16/``.
      - The bench measures each long unit's occupancy, as it measures the latency, and derives the sweep targets
        from it. The bench is revised and locked before the RTL changes.
      - ``test=longops`` on release 1.0 and on the scratch model (``make bench-mul16``), reaching on the model every
-       sweep offset that it reaches on release 1.0. With its targets held at 19 edges (``fixed_offsets.patch``) it
-       must fail on the model.
+       sweep offset that it reaches on release 1.0. With its targets held at 19 edges (a bad input in
+       ``tests/cases/``) it must fail on the model.
    * - 17
      - One count for starts and write-back, loaded with 16, requests the write-back slot at *e* + 10 and blanks
        slot *e* + 12. The result register takes the held result at *e* + 17, before the final add at *e* + 19, so
@@ -192,10 +192,10 @@ and the fault patches named below are kept in ``tests/cases/mul16/``.
      - medium
      - The write-back keeps its own count, loaded with 19, and requests its slot at *e* + 13 as in release 1.0.
        Only the start rules use the 16-edge count.
-     - ``test=longops``: a lone MUL due at *t* + 25. ``make bench-bounds`` (``tb/pdu_bounds.sv``): every held
-       multiplier result is taken into the result register after its own final add and before the next one, and
-       a divider write-back request waits at most one edge. ``one_count.patch`` and ``divider_late.patch`` must
-       each fail its assertion.
+     - ``test=longops``: a lone MUL due at *t* + 25. Bound assertions in the extra bench: every held multiplier
+       result is taken into the result register after its own final add and before the next one, and a divider
+       write-back request waits at most one edge. Bad inputs in ``tests/cases/`` with one count, and with the
+       divider's request held back, must each fail its assertion.
    * - 18
      - At *e* + 17 the last partial product of a multiply shifts the multiplier digits and picks while the
        multiply started at *e* + 16 loads its first ones. If the shift wins, the second multiply's first partial
@@ -203,7 +203,7 @@ and the fault patches named below are kept in ``tests/cases/mul16/``.
      - low
      - The load has priority over the shift, which is never used.
      - ``test=longops``: random back-to-back MUL and MULH pairs and streams with divides finishing among them,
-       checked against the reference model. It must fail with ``shift_first.patch``.
+       checked against the reference model. It must fail on a bad input in ``tests/cases/`` in which the shift wins.
    * - 19
      - The change was first put at under 1% of the cell area, but 250 scan flops of 0.3645 um\ :sup:`2` are
        91 um\ :sup:`2`, 1.2% of release 1.0's 7,430 um\ :sup:`2` before their enables.
@@ -212,11 +212,86 @@ and the fault patches named below are kept in ``tests/cases/mul16/``.
        utilization of release 1.0's outline by 0.4 to 0.55 point, to about 51.7% to 51.8%.
      - ``make check-layout`` on release 1.1's final layout: utilization within 50% to 52%
 
-.. rows of the second review of the release 1.1 change go here, numbered from 20
+A second review of the change was made by a reviewer who had no part in the design and was given only the
+requirements and the changed specification. Working cases through the sequencer's rules edge by edge, it showed
+five more faults. Each is a gap or a contradiction in the text, and none needs a change to release 1.0's
+sequencer, which release 1.1 keeps apart from the 16-edge start count. The specification now states what that
+sequencer does. Edges are counted from the first acceptance, and edges in release 1.0 are given where they differ.
 
-The review also worked through, and found sound, the phase table against release 1.0's RTL, the staging registers
-for the operands, the clear's replacement at the register input (no logic level added to the accumulate loop), the
-phase counter restarting one edge after a start, and the write-back priority (a multiplier result taken at
-*e* + 20, a divider request waiting at most one edge). The other checks of release 1.0's testbench (a lone MUL at
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 28 28
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - MUL accepted at 0, 1 and 2, the first in its own slot (*e* = 3). The text checked a queued start against the
+       start count alone, which a start loads at *e*. After edge 14 the count is 5 and the second MUL is planned for
+       slot 16. After edge 15 the count still holds the first multiply's 4, so the third is planned for slot 17, and
+       starts sampled at 19 and 20 collide.
+     - high
+     - A start of a unit is planned, or taken in its own slot, only while no other start of that unit is committed
+       (planned, or in the I, R1 or R2 stage), as in release 1.0's sequencer. The three multiplies start in slots 0,
+       16 and 32 and complete at 25, 41 and 57.
+     - ``test=longops``: MUL MUL MUL ADD accepted at 0, 1 and 2, and the multiply stream that fills the queue, on
+       release 1.0 and with ``make bench-mul16``, every tag completing once with the reference model's result.
+       Needed: the three completion edges checked (25, 44 and 63 in release 1.0), and a bad input in
+       ``tests/cases/`` without the commitment that must fail.
+   * - 21
+     - The next start after an early completion in a long operation's slot was undefined, and the interface let a
+       waiting operation leave the queue only an occupancy after the other's start slot. MUL at 0, MUL with an
+       invalid a at 1 and MUL at 2: the third completes at 57 by the interface, or about 42 or 45 by the plan. MUL
+       with an invalid a at 0 and MUL at 1: the second starts in its own slot or waits, completing at 26 or about 30
+       or 41.
+     - medium-high
+     - The decision between own slot and queue is made at decode, and a committed start counts as a start. An early
+       completion never loads the counts and ends its commitment when it leaves R2 at *s* + 3, so the next start of
+       its unit can take its own slot from *s* + 3 or a queued slot from *s* + 5. The cases complete at 25, 23 and
+       46 (release 1.0: 25, 26 and 49), and at 7 and 30. A zero divisor and a divide sent to millicode behave alike.
+     - Needed in ``test=longops``: both cases with their completion edges, the second MUL also accepted at 2 and at
+       3 (30 and 28), and a DIV with a zero divisor at 0 then a DIV at 1 (7 and 75). Needed in revision B's
+       ``test=millicode``: divides sent to millicode and offered at every edge, completing at 7, 12, 17 and 22.
+   * - 22
+     - Transfers had every early completion at *t* + 7 and in acceptance order, while the plan had a queued one at
+       its slot + 7. MUL at 0, then MUL with an invalid a at 1: the second completes at 23, seven edges after its
+       slot 16.
+     - medium
+     - An early completion comes seven edges after its slot, which is the acceptance edge or the blanked start slot
+       of a long operation that waited in the queue. The order of acceptance holds only for operations that complete
+       seven edges after acceptance.
+     - Every testbench run: a completion later than seven edges after acceptance must fall seven edges after a slot
+       in which ``issue_ready`` was low. ``test=longops``: the early-completion sweeps, whose early operations must
+       wait in the queue. The exact edge is the test needed for row 21.
+   * - 23
+     - (a) The order of a queued MUL and a queued DIV that can both start after one edge was not stated. With DIV at
+       0 and 1 and MUL at 48 and 50, both waiting operations can take slot 64. (b) The interface let a waiting
+       operation be delayed only by the other unit's start or write-back, but its own unit's write-back goes ahead
+       too (MUL at 0 and 15, whose earliest slot 18 is the first one's write-back), and a queued start never
+       directly follows another.
+     - medium
+     - The oldest queue entry that can start is planned, as the RTL does. A queued operation takes the first slot,
+       from its earliest one, that is not a write-back slot and does not directly follow another queued start. In
+       (a) the DIV takes slot 64 and the MUL slot 67, and accepted in the other order, the MUL takes 64 and the DIV
+       67. In (b) the second MUL takes slot 19.
+     - Needed in ``test=longops``: both orders of (a) with their completion edges (70, 134, 73 and 92, and 70, 73,
+       89 and 137), and (b) with the second MUL completing at 44.
+   * - 24
+     - Multiplier phases said that every edge from *e* + 2 on is that of release 1.0, but release 1.0 clears sum,
+       carry and low carry at *e* + 2, which release 1.1 replaces at *e* + 3. The reason given for restarting the
+       phase counter at *e* + 1 could be read one edge off against "decoded one edge ahead".
+     - low
+     - The clear is named as the one exception. The specification states that an enable flop is loaded one edge
+       before it acts, from the value that the counter takes at that edge, so the value taken at *e* still serves
+       the previous multiply's last partial product and the restart at *e* + 1 stands.
+     - ``test=longops``: the overlapping-multiply checks, MUL and MULH pairs 16 to 19 edges apart against the
+       reference model, with ``make bench-mul16``.
+
+The first review also worked through, and found sound, the phase table against release 1.0's RTL, the staging
+registers for the operands, the clear's replacement at the register input (no logic level added to the accumulate
+loop), the phase counter restarting one edge after a start, and the write-back priority (a multiplier result taken
+at *e* + 20, a divider request waiting at most one edge). The other checks of release 1.0's testbench (a lone MUL at
 *t* + 25, the queue filling, multiply starts across a divide's finish, the random, directed, exception and reset
 runs) passed on the scratch model.
