@@ -212,11 +212,11 @@ named below are kept in ``tests/cases/mul16/``.
        utilization of release 1.0's outline by 0.4 to 0.55 point, to about 51.7% to 51.8%.
      - ``make check-layout`` on release 1.1's final layout: utilization within 50% to 52%
 
-A second review of the change was made by a reviewer who had no part in the design and was given only the
-requirements and the changed specification. Working cases through the sequencer's rules edge by edge, it showed
-five more faults. Each is a gap or a contradiction in the text, and none needs a change to release 1.0's
-sequencer, which release 1.1 keeps apart from the 16-edge start count. The specification now states what that
-sequencer does. Edges are counted from the first acceptance, and edges in release 1.0 are given where they differ.
+The change was reviewed a second time, by a reviewer who had no part in the design, against the requirements and the
+changed specification alone. Cases were worked through the sequencer's rules edge by edge, and five more faults were
+shown. Each is a gap or a contradiction in the text, and none needs a change to release 1.0's sequencer, which
+release 1.1 keeps apart from the 16-edge start count. The specification now states what that sequencer does. Edges
+are counted from the first acceptance, and edges in release 1.0 are given where they differ.
 
 .. list-table::
    :header-rows: 1
