@@ -295,3 +295,10 @@ loop), the phase counter restarting one edge after a start, and the write-back p
 at *e* + 20, a divider request waiting at most one edge). The other checks of release 1.0's testbench (a lone MUL at
 *t* + 25, the queue filling, multiply starts across a divide's finish, the random, directed, exception and reset
 runs) passed on the scratch model.
+
+The second review found sound the lone multiply's edges (request at *e* + 13, slot *e* + 15, result held at
+*e* + 19 and taken at *e* + 20), the table of two multiplies in flight for an own-slot second start, every shared
+register of two multiplies started 16 edges apart (each is read and reloaded at the same edge, so the old value is
+used), one destination and tag register for each unit, a divide's completion at *s* + 70 or *s* + 71, the
+queue and ``issue_ready`` rules, and the size estimate of 97 to 130 um\ :sup:`2`, which leaves 47 to 80 um\ :sup:`2`
+below 52% utilization.
