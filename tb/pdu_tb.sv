@@ -189,6 +189,12 @@ module pdu_tb;
   // last completion written back by the multiplier (0) and the divider (1)
   int last_writeback [2];
 
+  // long units as measured by the run that needs them
+  int mul_latency = 0;
+  int div_latency = 0;
+  int mul_occupancy = 0;
+  int div_occupancy = 0;
+
   // source rule, kept from the ports alone
   bit rule_busy [64];
   int rule_accept [64];
@@ -1934,25 +1940,18 @@ module pdu_tb;
 
     // long operations
     static task run_longops();
-      int mul_latency;
-      int div_latency;
       int a;
       int b;
       int c;
       int accepts;
       int saw_low;
+      int first_accept;
       int dest;
       int center;
       logic [3:0] sequences [7][4];
       single_cycle_weights();
       fill_registers(48, 1'b0);
-
-      measure_latency(OP_MUL, mul_latency);
-      measure_latency(OP_DIV, div_latency);
-      $display("long latencies: MUL %0d DIV %0d edges from issue to completion", mul_latency, div_latency);
-      if (mul_latency != 25 || div_latency != 70)
-        fail($sformatf("a lone MUL completed after %0d edges and a lone DIV after %0d, expected 25 and 70", mul_latency,
-                       div_latency));
+      measure_long_units();
 
       sequences = '{'{OP_MUL, OP_MUL, OP_ADD, OP_ADD}, '{OP_MUL, OP_MUL, OP_MUL, OP_ADD},
                     '{OP_DIV, OP_DIV, OP_ADD, OP_SUB}, '{OP_MUL, OP_DIV, OP_ADD, OP_SRP},
@@ -1968,17 +1967,19 @@ module pdu_tb;
         traffic_with_filler(60);
       end
 
-      // a stream of multiplies fills the queue
+      // a stream of multiplies fills the queue, which keeps both entries until the multiplier is free again
       wait_long_quiet();
       accepts = 0;
       saw_low = 0;
-      for (int k = 0; k < 12; k++) begin
+      first_accept = -1;
+      for (int k = 0; k < mul_occupancy + 4; k++) begin
         next_edge();
         if (!issue_ready) begin
           saw_low++;
         end else begin
           void'(put_picked(OP_MUL, 1));
-          if (k < mul_latency - 6) accepts++;
+          if (first_accept < 0) first_accept = k;
+          if (k < first_accept + mul_occupancy) accepts++;
         end
       end
       if (accepts > 3)
@@ -2047,13 +2048,44 @@ module pdu_tb;
       drain();
     endtask
 
+    // lone latency and back-to-back spacing of each long unit, from which the targets of the queue, sweep and
+    // overlap cases follow
+    static task measure_long_units();
+      measure_latency(OP_MUL, mul_latency);
+      measure_latency(OP_DIV, div_latency);
+      $display("long latencies: MUL %0d DIV %0d edges from issue to completion", mul_latency, div_latency);
+      if (mul_latency != 25 || div_latency != 70)
+        fail($sformatf("a lone MUL completed after %0d edges and a lone DIV after %0d, expected 25 and 70", mul_latency,
+                       div_latency));
+
+      back_to_back_pair(OP_MUL, mul_occupancy);
+      back_to_back_pair(OP_DIV, div_occupancy);
+      single_cycle_weights();
+      $display("long occupancies: MUL %0d DIV %0d edges between back-to-back starts", mul_occupancy, div_occupancy);
+
+      // a unit takes a new start at the latest once it holds its result, and a multiply keeps the multiplier for
+      // at least 16 edges
+      if (mul_occupancy < 16 || mul_occupancy > mul_latency - 6)
+        fail($sformatf("back-to-back multiplies started %0d edges apart, expected 16 to %0d", mul_occupancy,
+                       mul_latency - 6));
+      if (div_occupancy > div_latency - 6)
+        fail($sformatf("back-to-back divides started %0d edges apart, expected at most %0d", div_occupancy,
+                       div_latency - 6));
+    endtask
+
     // queued early completions against a long write-back. Sweep 0 runs a MUL beside a DIV or REM that waits
     // for the divider, sweep 1 a DIV beside a MUL or MULH that waits for the multiplier.
     static task early_against_writeback();
       bit reached [2][41];
+      int unreachable [2];
       string offsets;
       int offset;
       int saved;
+
+      // the multiply ahead of a waiting one is written back 18 - occupancy edges after the waiting one's start
+      // slot, so with an occupancy below 18 the divide's write-back can never fall there
+      unreachable[0] = 0;
+      unreachable[1] = mul_occupancy < 18 ? mul_occupancy - 18 : 0;
       saved = issue_percent;
       issue_percent = 100;
       set_weights(500, 500, 0, 0, 0, 0, 0, 0, 0, 0);
@@ -2070,7 +2102,7 @@ module pdu_tb;
         $display("early completions against the %s write-back, start slot offsets reached:%s",
                  sweep == 0 ? "MUL" : "DIV", offsets);
         for (int k = -6; k <= 6; k++)
-          if (k != 0 && !reached[sweep][k + 20])
+          if (k != 0 && k != unreachable[sweep] && !reached[sweep][k + 20])
             fail($sformatf("no queued early completion started %0d edges from the %s write-back", k,
                            sweep == 0 ? "MUL" : "DIV"));
       end
@@ -2142,10 +2174,10 @@ module pdu_tb;
         targets[early] = variant == 0 ? 1 : 2;
         running = early + 1;
         codes[running] = OP_MUL;
-        targets[running] = (variant == 2 ? 128 : 64) - 18 - delta;
+        targets[running] = (variant == 2 ? 2 : 1) * div_occupancy - (MUL_DUE - 7) - delta;
       end else begin
         running = 0;
-        first = 63 + delta - (variant == 2 ? 38 : 19);
+        first = DIV_DUE - 7 + delta - (variant == 2 ? 2 : 1) * mul_occupancy;
         codes[1] = OP_MUL;
         targets[1] = first;
         codes[2] = OP_MUL;
