@@ -195,6 +195,21 @@ module pdu_tb;
   int mul_occupancy = 0;
   int div_occupancy = 0;
 
+  // long operations whose completion edges the overlap checks compare with the specification
+  localparam int WATCH_LIMIT = 256;
+  int watch_count = 0;
+  int watch_tag [WATCH_LIMIT];
+  int watch_issue [WATCH_LIMIT];
+  int watch_done [WATCH_LIMIT];
+  logic [3:0] watch_opcode [WATCH_LIMIT];
+
+  // overlap cases met
+  int start_gaps [64];
+  int own_slot_overlaps = 0;
+  int queued_overlaps = 0;
+  int moved_starts = 0;
+  int divides_after_multiply = 0;
+
   // source rule, kept from the ports alone
   bit rule_busy [64];
   int rule_accept [64];
@@ -540,6 +555,8 @@ module pdu_tb;
     end
     if (expected.status != ST_NONE && expected.status != ST_OVERFLOW) exception_count++;
     done_edge[tag] = cycle;
+    for (int k = 0; k < watch_count; k++)
+      if (watch_tag[k] == tag && watch_issue[k] == pend_issue[tag] && watch_done[k] < 0) watch_done[k] = cycle;
     completed_count++;
     rule_busy[tag] = 1'b0;
     retire(tag);
@@ -2046,6 +2063,7 @@ module pdu_tb;
         wait_long_quiet();
       end
       drain();
+      run_overlap();
     endtask
 
     // lone latency and back-to-back spacing of each long unit, from which the targets of the queue, sweep and
@@ -2285,6 +2303,331 @@ module pdu_tb;
       traffic(edges);
       issue_percent = saved;
     endtask
+
+    // overlapping multiplies
+    static task run_overlap();
+      string gaps;
+      single_cycle_weights();
+      if (mul_occupancy == 0) begin
+        fill_registers(48, 1'b0);
+        measure_long_units();
+      end
+      for (int k = 0; k < 64; k++) start_gaps[k] = 0;
+      own_slot_overlaps = 0;
+      queued_overlaps = 0;
+      moved_starts = 0;
+      divides_after_multiply = 0;
+
+      overlap_pairs();
+      overlap_chains();
+      overlap_streams();
+
+      gaps = "";
+      for (int k = 0; k < 64; k++) if (start_gaps[k] > 0) gaps = {gaps, $sformatf(" %0d (%0d)", k, start_gaps[k])};
+      $display("overlapping multiplies, start gaps reached and their counts:%s", gaps);
+      $display("overlapping multiplies started at the free edge: %0d in their own slot, %0d from the queue",
+               own_slot_overlaps, queued_overlaps);
+      $display("queued multiplies moved by a write-back: %0d, divides written back behind a multiply: %0d",
+               moved_starts, divides_after_multiply);
+      if (own_slot_overlaps == 0 || queued_overlaps == 0)
+        fail("no multiply started at the free edge of the one before it, in its own slot and from the queue");
+      if (moved_starts == 0) fail("no queued multiply found a write-back in the slot of its free edge");
+      if (divides_after_multiply == 0) fail("no divide was written back one edge late behind a multiply");
+      drain();
+    endtask
+
+    static function word_t signed_as(input word_t value, input bit minus);
+      word_t result;
+      result = value;
+      do result[3:0] = random_sign(); while (decimal::operand_minus(result) != minus);
+      return result;
+    endfunction
+
+    // MUL and MULH pairs with opposite high flags and opposite product signs, the second accepted 1 to 20 edges
+    // after the first, alone or beside a divide that is written back in the slot where the second would start
+    static task overlap_pairs();
+      int distances [10];
+      word_t values [4];
+      logic [3:0] first_opcode;
+      bit minus_a;
+      bit minus_b;
+      outcome_t stated [2];
+
+      // the review case, with the MUL waiting for the free edge and in its own slot at that edge
+      stated[0] = {{120'h0, 4'h1, 4'hc}, 2'd2, ST_NONE, 2'b10};
+      stated[1] = {{120'h0, 4'h6, 4'hd}, 2'd1, ST_NONE, 2'b10};
+      overlap_pair(OP_MULH, shifted_one(30, 1, 1'b0), small_number(10, 1'b0), OP_MUL, small_number(2, 1'b1),
+                   small_number(3, 1'b0), 1, 1'b0, 1'b1, stated[0], stated[1]);
+      overlap_pair(OP_MULH, shifted_one(30, 1, 1'b0), small_number(10, 1'b0), OP_MUL, small_number(2, 1'b1),
+                   small_number(3, 1'b0), mul_occupancy, 1'b0, 1'b1, stated[0], stated[1]);
+
+      // the second product takes the other sign from a in even cases and from b in odd ones
+      distances = '{1, 2, mul_occupancy - 2, mul_occupancy - 1, mul_occupancy, 16, 17, 18, 19, 20};
+      for (int i = 0; i < 10; i++) begin
+        for (int divide = 0; divide < 2; divide++) begin
+          first_opcode = (i + divide) % 2 == 0 ? OP_MUL : OP_MULH;
+          minus_a = chance(50);
+          minus_b = chance(50);
+          values[0] = signed_as(random_number(1'b0), minus_a);
+          values[1] = signed_as(random_number(1'b0), minus_b);
+          values[2] = signed_as(random_number(1'b0), i % 2 == 0 ? !minus_a : minus_a);
+          values[3] = signed_as(random_number(1'b0), i % 2 == 0 ? minus_b : !minus_b);
+          overlap_pair(first_opcode, values[0], values[1], first_opcode == OP_MUL ? OP_MULH : OP_MUL, values[2],
+                       values[3], distances[i], divide == 1, 1'b0, stated[0], stated[1]);
+        end
+      end
+    endtask
+
+    // two multiplies accepted distance edges apart. With a divide, its write-back slot is placed where the second
+    // would start: at the free edge if it waits, else in its own slot.
+    static task overlap_pair(input logic [3:0] first_opcode, input word_t first_a, input word_t first_b,
+                             input logic [3:0] second_opcode, input word_t second_a, input word_t second_b,
+                             input int distance, input bit divide, input bit check_stated, input outcome_t first_stated,
+                             input outcome_t second_stated);
+      int registers [4];
+      word_t values [4];
+      int tags [2];
+      int dest;
+      int start;
+      int first;
+      values = '{first_a, first_b, second_a, second_b};
+      drain();
+      wait_long_quiet();
+      for (int k = 0; k < 4; k++) loaded_register(values[k], registers[k]);
+      next_edge();
+
+      // traffic keeps off the operands until they are read
+      for (int k = 0; k < 4; k++) reg_readers[registers[k]]++;
+      watch_start();
+      if (divide) begin
+        start = distance >= mul_occupancy ? distance : distance + 2 > mul_occupancy ? distance + 2 : mul_occupancy;
+        wait_ready();
+        watch(put_picked(OP_DIV, 2));
+        filler_until(cycle + 1 + DIV_DUE - 7 - start);
+        while (!issue_ready) next_edge();
+      end else begin
+        wait_ready();
+      end
+      dest = fresh_register();
+      for (int k = 0; k < 2; k++) reg_readers[registers[k]]--;
+      tags[0] = put_op(first_opcode, registers[0], registers[1], 0, 1'b0, dest, 6'd0, 4'd0);
+      watch(tags[0]);
+      first = cycle + 1;
+      filler_until(first + distance);
+      while (!issue_ready) next_edge();
+      dest = fresh_register();
+      for (int k = 2; k < 4; k++) reg_readers[registers[k]]--;
+      tags[1] = put_op(second_opcode, registers[2], registers[3], 0, 1'b0, dest, 6'd0, 4'd0);
+      watch(tags[1]);
+      next_edge();
+      if (check_stated) begin
+        same_outcome(pend_expect[tags[0]], first_stated, "the MULH of the review case");
+        same_outcome(pend_expect[tags[1]], second_stated, "the MUL of the review case");
+      end
+      traffic_with_filler(20);
+      wait_long_quiet();
+      check_watched();
+    endtask
+
+    // chains of sixteen multiplies on fresh random operands: one at every ready edge, so that each waits for the
+    // free edge, one in its own slot at the free edge, and two at random distances
+    static task overlap_chains();
+      int operands [2];
+      int count;
+      int target;
+      int dest;
+      int loading;
+      int waited;
+      request_t request;
+      for (int chain = 0; chain < 4; chain++) begin
+        drain();
+        wait_long_quiet();
+        watch_start();
+        count = 0;
+        target = 0;
+        waited = 0;
+        operands = '{-1, -1};
+        loading = -1;
+        while (count < 16) begin
+          next_edge();
+          waited++;
+          if (waited > 1000) fail("a chain of multiplies never finished");
+
+          // operands are loaded at every edge and kept from other writers until they leave the pair
+          if (loading >= 0) begin
+            if (operands[0] >= 0) reg_readers[operands[0]]--;
+            operands[0] = operands[1];
+            operands[1] = loading;
+            reg_readers[loading]++;
+          end
+
+          if (operands[0] >= 0 && issue_ready && cycle + 1 >= target) begin
+            dest = pick_writable(operands[0], operands[1], -1);
+            if (dest < 0) fail("no destination for a multiply of the chain");
+            watch(put_op(chance(50) ? OP_MUL : OP_MULH, operands[0], operands[1], 0, 1'b0, dest, 6'd0, 4'd0));
+            count++;
+            target = chain == 0 ? 0 : chain == 1 ? cycle + 1 + mul_occupancy :
+                     cycle + 1 + random_below(mul_occupancy + 4);
+          end else if (issue_ready && chance(50) && build_request(pick_opcode(), request)) begin
+            plan_issue(request);
+          end
+          loading = fresh_register();
+          plan_load(loading, random_number(1'b0));
+        end
+        next_edge();
+        for (int k = 0; k < 2; k++) reg_readers[operands[k]]--;
+        traffic_with_filler(20);
+        wait_long_quiet();
+        check_watched();
+      end
+    endtask
+
+    // a divide, then a chain of multiplies from a phase that steps across the multiplier's occupancy, so that the
+    // divide's write-back meets every part of the chain. Every fourth stream queues a second divide.
+    static task overlap_streams();
+      int first;
+      int length;
+      int count;
+      for (int phase = 1; phase <= mul_occupancy + 3; phase++) begin
+        drain();
+        wait_long_quiet();
+        watch_start();
+        wait_ready();
+        watch(put_picked(phase % 2 == 1 ? OP_REM : OP_DIV, 2));
+        first = cycle + 1;
+        length = (DIV_DUE + 20 - phase) / mul_occupancy + 2;
+        if (phase % 4 == 0) begin
+          wait_ready();
+          watch(put_picked(OP_DIV, 2));
+          length += div_occupancy / mul_occupancy;
+        end
+        filler_until(first + phase);
+        count = 0;
+        while (count < length) begin
+          if (issue_ready) begin
+            watch(put_picked(chance(50) ? OP_MUL : OP_MULH, 1));
+            count++;
+          end else begin
+            random_decision(1'b0);
+          end
+          next_edge();
+        end
+        traffic_with_filler(30);
+        wait_long_quiet();
+        check_watched();
+      end
+    endtask
+
+    static function void watch_start();
+      watch_count = 0;
+    endfunction
+
+    // the operation planned for the coming edge
+    static function void watch(input int tag);
+      if (watch_count == WATCH_LIMIT) fail("more than 256 long operations followed at once");
+      watch_tag[watch_count] = tag;
+      watch_issue[watch_count] = cycle + 1;
+      watch_opcode[watch_count] = planned_request.opcode;
+      watch_done[watch_count] = -1;
+      watch_count++;
+    endfunction
+
+    static function bit multiply_done_at(input int edge_number);
+      for (int k = 0; k < watch_count; k++)
+        if (watch_opcode[k] <= OP_MULH && watch_done[k] == edge_number) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // a write-back slot, or the start slot of a queued divide
+    static function bit slot_taken(input int slot);
+      for (int k = 0; k < watch_count; k++) begin
+        if (watch_done[k] - 7 == slot) return 1'b1;
+        if (watch_opcode[k] > OP_MULH && watch_issue[k] != slot &&
+            (watch_done[k] - DIV_DUE == slot || watch_done[k] - DIV_DUE - 1 == slot))
+          return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    static function bit ready_at(input int edge_number);
+      if (cycle - edge_number >= 1024) fail("bench rule: a followed start slot is too old for the issue_ready history");
+      return ready_history[edge_number % 1024];
+    endfunction
+
+    // completion edges of the followed operations, in acceptance order. A long operation whose unit is free at its
+    // E1 starts in its own slot. One that waits starts in the slot of the unit's free edge (previous start slot
+    // plus occupancy). Only the bound is fixed when that slot is taken by a write-back or a queued divide, or
+    // when it comes less than three edges after the acceptance, since issue_ready is decided before the
+    // operation is decoded. A multiply completes 25 edges after its start slot, since the multiplier's
+    // write-back is never delayed, and a divide 70 edges after it, or 71 when a multiply's result took the
+    // write-back slot first.
+    static function void check_watched();
+      int mul_slot;
+      int div_slot;
+      int free_slot;
+      int earliest;
+      int slot;
+      int issued;
+      int done;
+      int gap;
+      bit own;
+      bit started;
+      string how;
+      logic [3:0] opcode;
+      started = 1'b0;
+      mul_slot = -NEVER;
+      div_slot = -NEVER;
+      for (int k = 0; k < watch_count; k++) begin
+        opcode = watch_opcode[k];
+        issued = watch_issue[k];
+        done = watch_done[k];
+        if (done < 0) fail($sformatf("tag %0d opcode %0d accepted at %0d never completed", watch_tag[k], opcode, issued));
+        if (opcode <= OP_MULH) begin
+          free_slot = mul_slot + mul_occupancy;
+          own = issued >= free_slot;
+          earliest = own ? issued : free_slot > issued + 2 ? free_slot : issued + 2;
+          slot = done - MUL_DUE;
+          if (own || (free_slot >= issued + 3 && !slot_taken(free_slot))) begin
+            if (slot != earliest) begin
+              how = own ? "with the multiplier free at its E1" : "to wait for the multiplier";
+              fail($sformatf("multiply tag %0d accepted at %0d %s completed at %0d, expected %0d", watch_tag[k],
+                             issued, how, done, earliest + MUL_DUE));
+            end
+          end else begin
+            if (slot < earliest)
+              fail($sformatf("multiply tag %0d accepted at %0d completed at %0d, before its start slot %0d could come",
+                             watch_tag[k], issued, done, earliest));
+            if (slot > earliest && free_slot >= issued + 3) moved_starts++;
+          end
+          if (!own && ready_at(slot))
+            fail($sformatf("multiply tag %0d accepted at %0d started from the queue in slot %0d, where issue_ready was high",
+                           watch_tag[k], issued, slot));
+          gap = slot - mul_slot;
+          if (started && gap < 64) begin
+            start_gaps[gap]++;
+            if (gap == mul_occupancy && own) own_slot_overlaps++;
+            if (gap == mul_occupancy && !own) queued_overlaps++;
+          end
+          started = 1'b1;
+          mul_slot = slot;
+        end else begin
+          free_slot = div_slot + div_occupancy;
+          if (issued >= free_slot) begin
+            if (done != issued + DIV_DUE && !(done == issued + DIV_DUE + 1 && multiply_done_at(done - 1)))
+              fail($sformatf({"divide tag %0d accepted at %0d with the divider free completed at %0d, expected %0d,",
+                              " or one edge later behind a multiply"}, watch_tag[k], issued, done, issued + DIV_DUE));
+            if (done != issued + DIV_DUE) divides_after_multiply++;
+            div_slot = issued;
+          end else begin
+            earliest = free_slot > issued + 2 ? free_slot : issued + 2;
+            if (done < earliest + DIV_DUE)
+              fail($sformatf("divide tag %0d accepted at %0d completed at %0d, before its start slot %0d could come",
+                             watch_tag[k], issued, done, earliest));
+            div_slot = multiply_done_at(done - 1) ? done - DIV_DUE - 1 : done - DIV_DUE;
+          end
+        end
+      end
+    endfunction
 
     // data exceptions and reserved opcodes
     static task run_exceptions();
@@ -2888,7 +3231,7 @@ module pdu_tb;
     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 64'd31 + 64'(test_name[i]);
     if (random_state == 0) random_state = 64'h1;
     cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 :
-                  test_name inside {"longops", "reset_port"} ? 40000 : 12000;
+                  test_name inside {"longops", "reset_port", "overlap"} ? 40000 : 12000;
 
     driver::start_clocks();
     driver::power_on_reset();
@@ -2903,6 +3246,7 @@ module pdu_tb;
       "csr": driver::run_csr();
       "reset_port": driver::run_reset_port();
       "exceptions": driver::run_exceptions();
+      "overlap": driver::run_overlap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     driver::finish_run();
