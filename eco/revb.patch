@@ -149,7 +149,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
    localparam logic [3:0] CSR_CONTROL = 4'h0;
    localparam logic [3:0] CSR_STATUS = 4'h1;
-@@ -233,6 +234,39 @@
+@@ -254,6 +255,39 @@
    bit hold_may_be_set = 1'b0;
    bit csr_holdoff_check = 1'b0;
    int moving_pins_offset = -1;
@@ -189,7 +189,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
    // statistics
    int accepted_count = 0;
-@@ -332,7 +366,8 @@
+@@ -353,7 +387,8 @@
      endfunction
  
      static function outcome_t reference(input logic [3:0] opcode, input logic use_c, input logic [5:0] shift,
@@ -199,7 +199,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        outcome_t result;
        wide_t ma;
        wide_t mb;
-@@ -361,6 +396,10 @@
+@@ -382,6 +417,10 @@
          result.status = ST_DATA;
          return result;
        end
@@ -210,7 +210,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
        ma = magnitude(a);
        mb = magnitude(b);
-@@ -381,7 +420,9 @@
+@@ -402,7 +441,9 @@
              sum = mb - ma;
              exact_minus = b_minus;
            end
@@ -221,7 +221,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
          end
          OP_MUL, OP_MULH: begin
            product = ma * mb;
-@@ -478,6 +519,7 @@
+@@ -499,6 +540,7 @@
          purged = 1'b0;
          hold_is_set = 1'b0;
          hold_may_be_set = 1'b0;
@@ -229,7 +229,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      end else if (reset_phase == 1) begin
        reset_phase = 2;
-@@ -489,6 +531,95 @@
+@@ -510,6 +552,95 @@
        fail({"issue_ready not high three edges after rst_n was sampled high", ready_hint()});
    endfunction
  
@@ -325,7 +325,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
    function automatic void check_completion();
      int tag;
      outcome_t expected;
-@@ -500,6 +631,7 @@
+@@ -521,6 +652,7 @@
      if (!pend_busy[tag]) fail($sformatf("completion of tag %0d, which is not outstanding", tag));
      if (pend_store[tag]) fail($sformatf("completion of tag %0d, which is a STORE", tag));
      expected = pend_expect[tag];
@@ -333,15 +333,15 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      latency = cycle - pend_issue[tag];
      if (complete_dest !== pend_dest[tag] || complete_write !== expected.write || complete_cc !== expected.cc ||
          complete_status !== expected.status || (expected.write && complete_data !== expected.data))
-@@ -532,6 +664,7 @@
+@@ -553,6 +685,7 @@
        reg_vis_operand[pend_dest[tag]] = cycle;
        reg_vis_store[pend_dest[tag]] = cycle;
      end
 +    if (pend_either[tag]) check_millicode_timing(tag, expected);
      if (expected.status != ST_NONE && expected.status != ST_OVERFLOW) exception_count++;
      done_edge[tag] = cycle;
-     completed_count++;
-@@ -663,6 +796,7 @@
+     for (int k = 0; k < watch_count; k++)
+@@ -686,6 +819,7 @@
      if (reset_phase == 2 && issue_ready) reset_phase = 0;
      if (!(issue_valid && issue_ready)) return;
      if (reset_phase != 0) fail("operation accepted during the core reset");
@@ -349,7 +349,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      tag = issue_tag;
      opcode = issue_opcode;
      if (pend_busy[tag]) fail($sformatf("bench rule: tag %0d reused while outstanding", tag));
-@@ -713,11 +847,33 @@
+@@ -736,11 +870,33 @@
      end
      if (override_operands)
        expected = decimal::reference(opcode, issue_use_c, issue_shift, issue_round, override_value[0], override_value[1],
@@ -385,7 +385,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      unit_busy = 1'b0;
      if (decimal::long_opcode(opcode)) begin
        for (int other = 0; other < 64; other++) begin
-@@ -731,8 +887,8 @@
+@@ -754,8 +910,8 @@
      end else begin
        single_accepted++;
      end
@@ -396,7 +396,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        pend_due[tag] = cycle + (opcode <= OP_MULH ? MUL_DUE : DIV_DUE);
  
      if (opcode <= OP_SRP) begin
-@@ -766,6 +922,14 @@
+@@ -789,6 +945,14 @@
      cycle = cycle + 1;
      if (cycle > cycle_limit) fail($sformatf("watchdog after %0d clk cycles", cycle_limit));
      track_reset();
@@ -411,7 +411,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      ready_history[cycle % 1024] = issue_ready;
      if (power_on && cycle >= 8) power_on = 1'b0;
      if (!power_on) begin
-@@ -782,8 +946,21 @@
+@@ -805,8 +969,21 @@
      else long_quiet++;
    end
  
@@ -433,7 +433,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      if (service_checking && service_cycle >= service_quiet_until) begin
        if (csr_ack && csr_phase == 0) fail("csr_ack high with no request");
      end
-@@ -857,6 +1034,10 @@
+@@ -880,6 +1057,10 @@
        return decimal::compose(wide_t'(value), minus);
      endfunction
  
@@ -444,7 +444,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      static function word_t shifted_one(input int position, input int digit, input bit minus);
        return decimal::compose(wide_t'(digit) * power_of_ten(position), minus);
      endfunction
-@@ -1252,6 +1433,11 @@
+@@ -1275,6 +1456,11 @@
        if (write && address == CSR_CONTROL) begin
          if (data[0]) hold_may_be_set = 1'b1;
          else hold_is_set = 1'b0;
@@ -456,7 +456,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      endfunction
  
-@@ -1269,6 +1455,14 @@
+@@ -1292,6 +1478,14 @@
        if (csr_write && csr_addr == CSR_CONTROL) begin
          if (csr_wdata[0]) hold_is_set = 1'b1;
          else hold_may_be_set = 1'b0;
@@ -471,7 +471,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      endtask
  
-@@ -1317,22 +1511,29 @@
+@@ -1340,22 +1534,29 @@
      endtask
  
      // resets and clocks
@@ -507,7 +507,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
            end
          end
        join_none
-@@ -1620,12 +1821,13 @@
+@@ -1643,12 +1844,13 @@
        quotient[1] = {{120'h0, 4'h2, 4'hc}, 2'd2, ST_NONE, 2'b10};
        remainder[1] = {{124'h0, 4'hc}, 2'd0, ST_NONE, 2'b10};
        for (int pair = 0; pair < 2; pair++) begin
@@ -525,7 +525,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
                       remainder[pair], "REM");
  
          drain();
-@@ -2312,7 +2514,7 @@
+@@ -2687,7 +2889,7 @@
            line[15:11] != 0 || line[7:1] != 0 || (!filed.write && filed.data != 0))
          fail($sformatf("vector %0d has bits set outside its fields", index));
        computed = decimal::reference(line[563:560], line[552], line[549:544], line[539:536], line[535:408],
@@ -534,7 +534,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        if (line[563:560] == OP_STORE ? filed.write :
            (computed.write != filed.write || computed.cc != filed.cc || computed.status != filed.status ||
             (filed.write && computed.data != filed.data)))
-@@ -2330,12 +2532,14 @@
+@@ -2705,12 +2907,14 @@
        int registers [3];
        int used;
        logic [567:0] line;
@@ -551,7 +551,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        $display("replaying %0d vectors", count);
        for (int i = 0; i < count; i++) check_vector(i);
        single_cycle_weights();
-@@ -2717,29 +2921,31 @@
+@@ -3092,29 +3296,31 @@
  
        // reserved bits and unmapped addresses
        csr_set(CSR_CONTROL, 32'hffff_fffe);
@@ -587,7 +587,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
        // idle while a divide runs, and hold_issue set while it finishes
        for (int k = 0; k < 2; k++) begin
-@@ -2775,6 +2981,530 @@
+@@ -3150,6 +3356,530 @@
        directed_write_conflict();
      endtask
  
@@ -1118,19 +1118,19 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      // end of run
      static task finish_run();
        csr_expect(CSR_STATUS, 32'h2, 32'hffff_ffff, "STATUS at the end of the run");
-@@ -2856,7 +3586,7 @@
+@@ -3231,7 +3961,7 @@
      for (int i = 0; i < test_name.len(); i++) random_state = random_state * 64'd31 + 64'(test_name[i]);
      if (random_state == 0) random_state = 64'h1;
      cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 :
--                  test_name inside {"longops", "reset_port"} ? 40000 : 12000;
-+                  test_name inside {"longops", "reset_port", "millicode"} ? 40000 : 12000;
+-                  test_name inside {"longops", "reset_port", "overlap"} ? 40000 : 12000;
++                  test_name inside {"longops", "reset_port", "overlap", "millicode"} ? 40000 : 12000;
  
      driver::start_clocks();
      driver::power_on_reset();
-@@ -2871,6 +3601,7 @@
-       "csr": driver::run_csr();
+@@ -3247,6 +3977,7 @@
        "reset_port": driver::run_reset_port();
        "exceptions": driver::run_exceptions();
+       "overlap": driver::run_overlap();
 +      "millicode": driver::run_millicode();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
