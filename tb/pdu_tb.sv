@@ -487,8 +487,8 @@ module pdu_tb;
 
   function automatic string ready_hint();
     if (moving_pins_offset < 0) return "";
-    return $sformatf({", so CONTROL.hold_issue was written by no completed request (core reset ended %0d clk",
-                      " edges into a service reset)"}, moving_pins_offset);
+    return {", so CONTROL.hold_issue was written by no completed request",
+            $sformatf(" (core reset ended %0d clk edges into a service reset)", moving_pins_offset)};
   endfunction
 
   function automatic void track_reset();
@@ -1676,9 +1676,9 @@ module pdu_tb;
     static function void same_outcome(input outcome_t computed, input outcome_t stated, input string what);
       if (computed.data !== stated.data || computed.cc !== stated.cc || computed.status !== stated.status ||
           computed.write !== stated.write)
-        fail($sformatf({"bench reference disagrees with the specification for %s: data %h cc %0d status %0d,",
-                        " stated %h %0d %0d"}, what, computed.data, computed.cc, computed.status, stated.data,
-                       stated.cc, stated.status));
+        fail({$sformatf("bench reference disagrees with the specification for %s: data %h cc %0d status %0d,", what,
+                        computed.data, computed.cc, computed.status),
+              $sformatf(" stated %h %0d %0d", stated.data, stated.cc, stated.status)});
     endfunction
 
     // loads on three edges in a row, with a reader or a STORE at the first, second or third
@@ -2614,8 +2614,8 @@ module pdu_tb;
           free_slot = div_slot + div_occupancy;
           if (issued >= free_slot) begin
             if (done != issued + DIV_DUE && !(done == issued + DIV_DUE + 1 && multiply_done_at(done - 1)))
-              fail($sformatf({"divide tag %0d accepted at %0d with the divider free completed at %0d, expected %0d,",
-                              " or one edge later behind a multiply"}, watch_tag[k], issued, done, issued + DIV_DUE));
+              fail({$sformatf("divide tag %0d accepted at %0d with the divider free completed at %0d, expected %0d,",
+                              watch_tag[k], issued, done, issued + DIV_DUE), " or one edge later behind a multiply"});
             if (done != issued + DIV_DUE) divides_after_multiply++;
             div_slot = issued;
           end else begin
