@@ -417,6 +417,77 @@ bench-vectors-bad: $(REVB)/design.json
 	grep -q "^BENCH FAIL: vector $$(sed -E 's/^vector ([0-9]+):.*/\1/' $(VECTORS_BAD)/flip.log) opcode" $(VECTORS_BAD)/run.log
 	! grep -q '^BENCH PASS' $(VECTORS_BAD)/run.log
 
+# release 1.1 scratch model
+# tests/cases/mul16/model.patch turns a copy of the RTL into a pdu whose multiplier takes a start every 16
+# edges. A failing bench run exits with status 0, so its log decides.
+MUL16 = $(OWN_CHECKS)/mul16
+MUL16_CASES = tests/cases/mul16
+RELEASE_10 = 1a7a56b
+
+# the bound checks that signoff/pdu.toml names in an extra bench, if there are any
+BENCH_CHECKS ?= $$(python3 -c "import tomllib; print(' '.join(f for bench in tomllib.load(open('signoff/pdu.toml', 'rb')).get('extra_bench', []) for f in bench['files'] if f.startswith('tb/') and f != 'tb/pdu_tb.sv'))")
+BENCH_PLUSARGS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
+
+.PHONY: bench-mul16 bench-mul16-release10
+
+# a copy of the RTL in $(1)/rtl with the patches $(2) applied in order
+define mul16_source
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r $(RTL_DIR) $(1)/rtl
+	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch > /dev/null || exit 1; done
+endef
+
+# the bench $(2) on the copy in $(1)
+define mul16_bench
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pdu_tb -j 4 \
+		--Mdir $(1)/obj -o bench $(1)/rtl/pdu_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/pdu_pkg\.sv$$') \
+		sim/fakeregfile_128x64.sv $(2) $(BENCH_CHECKS) > $(1)/build.log
+endef
+
+# every plusargs entry of design.json on the bench in $(1), with a verdict line each in $(1)/verdicts.txt
+define mul16_runs
+	$(BENCH_PLUSARGS) > $(1)/plusargs.txt
+	test -s $(1)/plusargs.txt
+	while read -r args; do \
+		log=$(1)/$$(echo "$$args" | tr -d + | tr ' =' __).log; \
+		$(1)/obj/bench $$args +period_ns=1.0667 > $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE '^BENCH FAIL|%Error' $$log; then \
+			echo "PASS $$args"; \
+		else \
+			echo "FAIL $$args: $$(grep -m 1 -E '^BENCH FAIL|%Error' $$log)"; \
+		fi; \
+	done < $(1)/plusargs.txt > $(1)/verdicts.txt
+	cat $(1)/verdicts.txt
+endef
+
+bench-mul16:
+	$(call mul16_source,$(MUL16)/model,$(MUL16_CASES)/model.patch)
+	$(call mul16_bench,$(MUL16)/model,tb/pdu_tb.sv)
+	$(call mul16_runs,$(MUL16)/model)
+	grep '^FIGURE' $(MUL16)/model/test_workload.log
+	grep -iE 'latencies|occupancy|offsets' $(MUL16)/model/test_longops.log
+	! grep -q '^FAIL' $(MUL16)/model/verdicts.txt
+
+# release 1.0's bench places the multiplies of sweep 1 of its early-completion case for a 19-edge occupancy,
+# so it must pass release 1.0 and fail the model there and nowhere else
+bench-mul16-release10:
+	mkdir -p $(MUL16)
+	git show $(RELEASE_10):tb/pdu_tb.sv > $(MUL16)/release10_tb.sv
+	$(call mul16_source,$(MUL16)/release10_on_release10,)
+	$(call mul16_bench,$(MUL16)/release10_on_release10,$(MUL16)/release10_tb.sv)
+	$(call mul16_runs,$(MUL16)/release10_on_release10)
+	$(call mul16_source,$(MUL16)/release10_on_model,$(MUL16_CASES)/model.patch)
+	$(call mul16_bench,$(MUL16)/release10_on_model,$(MUL16)/release10_tb.sv)
+	$(call mul16_runs,$(MUL16)/release10_on_model)
+	grep 'offsets reached' $(MUL16)/release10_on_release10/test_longops.log
+	grep -E 'offsets reached|^BENCH FAIL' $(MUL16)/release10_on_model/test_longops.log
+	! grep -q '^FAIL' $(MUL16)/release10_on_release10/verdicts.txt
+	test "$$(grep -c '^FAIL' $(MUL16)/release10_on_model/verdicts.txt)" -eq 1
+	grep -qE '^FAIL \+test=longops: BENCH FAIL: no queued early completion started -?[0-9]+ edges from the DIV write-back' \
+		$(MUL16)/release10_on_model/verdicts.txt
+
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
 # layout. an own check that fails is open when signoff/pending lists its key,
