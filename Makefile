@@ -419,7 +419,8 @@ bench-vectors-bad: $(REVB)/design.json
 
 # release 1.1 scratch model
 # tests/cases/mul16/model.patch turns a copy of the RTL into a pdu whose multiplier takes a start every 16
-# edges. A failing bench run exits with status 0, so its log decides.
+# edges, and the other patches there break that model or release 1.0 in one place each. A failing bench run
+# exits with status 0, so its log decides.
 MUL16 = $(OWN_CHECKS)/mul16
 MUL16_CASES = tests/cases/mul16
 RELEASE_10 = 1a7a56b
@@ -428,7 +429,8 @@ RELEASE_10 = 1a7a56b
 BENCH_CHECKS ?= $$(python3 -c "import tomllib; print(' '.join(f for bench in tomllib.load(open('signoff/pdu.toml', 'rb')).get('extra_bench', []) for f in bench['files'] if f.startswith('tb/') and f != 'tb/pdu_tb.sv'))")
 BENCH_PLUSARGS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 
-.PHONY: bench-mul16 bench-mul16-release10
+.PHONY: bench-mul16 bench-mul16-release10 bench-stale-flags-bad bench-stale-picks-bad bench-early-writeback-bad \
+	bench-divider-wait-bad bench-stream-bad
 
 # a copy of the RTL in $(1)/rtl with the patches $(2) applied in order
 define mul16_source
@@ -487,6 +489,42 @@ bench-mul16-release10:
 	test "$$(grep -c '^FAIL' $(MUL16)/release10_on_model/verdicts.txt)" -eq 1
 	grep -qE '^FAIL \+test=longops: BENCH FAIL: no queued early completion started -?[0-9]+ edges from the DIV write-back' \
 		$(MUL16)/release10_on_model/verdicts.txt
+
+# one bad case: $(1) its folder, $(2) the patches, $(3) the run's plusargs, $(4) an extended regular expression
+# that the run's log must match
+define mul16_bad
+	$(call mul16_source,$(1),$(2))
+	$(call mul16_bench,$(1),tb/pdu_tb.sv)
+	-$(1)/obj/bench $(3) +period_ns=1.0667 > $(1)/run.log 2>&1
+	grep -E '^BENCH|%Error' $(1)/run.log
+	! grep -q '^BENCH PASS' $(1)/run.log
+	! grep -q '^BENCH FAIL: unknown test' $(1)/run.log
+	grep -qE '$(4)' $(1)/run.log
+endef
+
+OVERLAP_FAILS = ^BENCH FAIL: .*\(test overlap,
+
+# the final add of a multiply reads the flags of the multiply started after it
+bench-stale-flags-bad:
+	$(call mul16_bad,$(MUL16)/stale_flags,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_flags.patch,+test=overlap,$(OVERLAP_FAILS))
+
+# a multiply started 16 edges after the previous one loses its first digit pick
+bench-stale-picks-bad:
+	$(call mul16_bad,$(MUL16)/stale_picks,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_picks.patch,+test=overlap,$(OVERLAP_FAILS))
+
+# the result register takes the held multiplier result before its final add: the write-back request one edge
+# early on release 1.0, and one counter for starts and write-back on the model
+bench-early-writeback-bad:
+	$(call mul16_bad,$(MUL16)/early_request,$(MUL16_CASES)/early_request.patch,+test=longops,held multiplier result taken before its final add)
+	$(call mul16_bad,$(MUL16)/one_counter,$(MUL16_CASES)/model.patch $(MUL16_CASES)/one_counter.patch,+test=longops,held multiplier result taken before its final add)
+
+# after losing an edge to the multiplier the divider is granted one edge late
+bench-divider-wait-bad:
+	$(call mul16_bad,$(MUL16)/divider_wait,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divider_wait.patch,+test=longops,divider write-back request waited more than one edge)
+
+# the divider's write-back goes first when both units ask
+bench-stream-bad:
+	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(OVERLAP_FAILS))
 
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
