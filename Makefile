@@ -469,7 +469,8 @@ bench-mul16:
 	$(call mul16_bench,$(MUL16)/model,tb/pdu_tb.sv)
 	$(call mul16_runs,$(MUL16)/model)
 	grep '^FIGURE' $(MUL16)/model/test_workload.log
-	grep -iE 'latencies|occupancy|offsets' $(MUL16)/model/test_longops.log
+	grep -E '^long (latencies|occupancies)|offsets reached|^overlapping multiplies|^queued multiplies' \
+		$(MUL16)/model/test_longops.log
 	! grep -q '^FAIL' $(MUL16)/model/verdicts.txt
 
 # release 1.0's bench places the multiplies of sweep 1 of its early-completion case for a 19-edge occupancy,
@@ -502,15 +503,16 @@ define mul16_bad
 	grep -qE '$(4)' $(1)/run.log
 endef
 
-OVERLAP_FAILS = ^BENCH FAIL: .*\(test overlap,
+OVERLAP_DATA_FAILS = ^BENCH FAIL: tag [0-9]+ opcode [23] issued at [0-9]+: got .*\(test overlap,
+OVERLAP_EDGE_FAILS = ^BENCH FAIL: multiply tag [0-9]+ accepted at .* completed at [0-9]+, expected [0-9]+ \(test overlap,
 
 # the final add of a multiply reads the flags of the multiply started after it
 bench-stale-flags-bad:
-	$(call mul16_bad,$(MUL16)/stale_flags,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_flags.patch,+test=overlap,$(OVERLAP_FAILS))
+	$(call mul16_bad,$(MUL16)/stale_flags,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_flags.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
 
 # a multiply started 16 edges after the previous one loses its first digit pick
 bench-stale-picks-bad:
-	$(call mul16_bad,$(MUL16)/stale_picks,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_picks.patch,+test=overlap,$(OVERLAP_FAILS))
+	$(call mul16_bad,$(MUL16)/stale_picks,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_picks.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
 
 # the result register takes the held multiplier result before its final add: the write-back request one edge
 # early on release 1.0, and one counter for starts and write-back on the model
@@ -524,7 +526,7 @@ bench-divider-wait-bad:
 
 # the divider's write-back goes first when both units ask
 bench-stream-bad:
-	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(OVERLAP_FAILS))
+	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(OVERLAP_EDGE_FAILS))
 
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
