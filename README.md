@@ -172,6 +172,8 @@ minutes, and on one of 7e3066b, with the release run building beside it, in 18.4
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
+| `make bench-mul16` | the bench on a 16-edge scratch model (`tests/cases/mul16/model.patch` on a copy of the RTL) |
+| `make bench-mul16-release10` | release 1.0's bench on release 1.0 and on the scratch model, which it must fail in its early-completion sweep alone (needs commit 1a7a56b in the clone) |
 | `make image` | the layout picture of `IMAGE_ODB`, by default the final database (`doc/pdu_layout.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
@@ -186,7 +188,7 @@ minutes, and on one of 7e3066b, with the release run building beside it, in 18.4
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `pdu.sv` is the top |
 | `sim/` | two-port model of the register-file macro |
-| `tb/` | self-checking top-level bench |
+| `tb/` | self-checking top-level bench, and the bound assertions that an extra bench adds under coverage and mutants |
 | `model/` | reference model of both revisions and the generator of `tests/cases/ops.hex` and `ops_revb.hex` |
 | `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the ECO's detailed route |
 | `eco/` | revision B: the RTL and bench patch, the spare-cell ECO script and its path report |
