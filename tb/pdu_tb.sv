@@ -2095,22 +2095,20 @@ module pdu_tb;
     // for the divider, sweep 1 a DIV beside a MUL or MULH that waits for the multiplier.
     static task early_against_writeback();
       bit reached [2][41];
-      int unreachable [2];
       string offsets;
       int offset;
       int saved;
 
-      // the multiply ahead of a waiting one is written back 18 - occupancy edges after the waiting one's start
-      // slot, so with an occupancy below 18 the divide's write-back can never fall there
-      unreachable[0] = 0;
-      unreachable[1] = mul_occupancy < 18 ? mul_occupancy - 18 : 0;
       saved = issue_percent;
       issue_percent = 100;
       set_weights(500, 500, 0, 0, 0, 0, 0, 0, 0, 0);
       for (int sweep = 0; sweep < 2; sweep++) begin
         for (int k = 0; k < 41; k++) reached[sweep][k] = 1'b0;
-        for (int variant = 0; variant < 3; variant++) begin
+        for (int variant = 0; variant < (sweep == 1 ? 4 : 3); variant++) begin
           for (int delta = -8; delta <= 8; delta++) begin
+
+            // variant 3 would accept the early operation in the divide's write-back slot
+            if (variant == 3 && delta == 3) continue;
             early_case(sweep, variant, delta, offset);
             if (offset >= -20 && offset <= 20) reached[sweep][offset + 20] = 1'b1;
           end
@@ -2120,7 +2118,7 @@ module pdu_tb;
         $display("early completions against the %s write-back, start slot offsets reached:%s",
                  sweep == 0 ? "MUL" : "DIV", offsets);
         for (int k = -6; k <= 6; k++)
-          if (k != 0 && k != unreachable[sweep] && !reached[sweep][k + 20])
+          if (k != 0 && !reached[sweep][k + 20])
             fail($sformatf("no queued early completion started %0d edges from the %s write-back", k,
                            sweep == 0 ? "MUL" : "DIV"));
       end
@@ -2129,7 +2127,11 @@ module pdu_tb;
     endtask
 
     // variants 0 and 1 queue the early operation behind a running unit, one or two edges after the operation
-    // that holds it, and variant 2 behind a valid operation that waits for the same unit
+    // that holds it, and variant 2 behind a valid operation that waits for the same unit. Variant 3, in sweep 1
+    // alone, accepts it two edges before the running multiply frees the multiplier, so that it starts one edge
+    // after the free edge. At an occupancy of 16 the other variants put the multiply's write-back on the divide's
+    // slot when the early start slot lies two edges before it, and the divide's write-back moves, so only
+    // variant 3 reaches offset -2 there.
     static task early_case(input int sweep, input int variant, input int delta, output int offset);
       logic [3:0] codes [4];
       int targets [4];
@@ -2195,14 +2197,14 @@ module pdu_tb;
         targets[running] = (variant == 2 ? 2 : 1) * div_occupancy - (MUL_DUE - 7) - delta;
       end else begin
         running = 0;
-        first = DIV_DUE - 7 + delta - (variant == 2 ? 2 : 1) * mul_occupancy;
+        first = DIV_DUE - 7 + delta - (variant == 2 ? 2 : 1) * mul_occupancy - (variant == 3 ? 1 : 0);
         codes[1] = OP_MUL;
         targets[1] = first;
         codes[2] = OP_MUL;
         targets[2] = first + 1;
         early = variant == 2 ? 3 : 2;
         codes[early] = early_code;
-        targets[early] = first + (variant == 0 ? 1 : 2);
+        targets[early] = first + (variant == 0 ? 1 : variant == 3 ? mul_occupancy - 2 : 2);
       end
       count = sweep == 0 ? running + 1 : early + 1;
 
