@@ -203,6 +203,15 @@ module pdu_tb;
   int watch_done [WATCH_LIMIT];
   logic [3:0] watch_opcode [WATCH_LIMIT];
 
+  // completions stated by the worked cases of the transfer rules
+  localparam int STATED_LIMIT = 8;
+  int stated_count = 0;
+  string stated_case = "";
+  int stated_tag [STATED_LIMIT];
+  int stated_issue [STATED_LIMIT];
+  int stated_edge [STATED_LIMIT];
+  logic [2:0] stated_status [STATED_LIMIT];
+
   // overlap cases met
   int start_gaps [64];
   int own_slot_overlaps = 0;
@@ -456,6 +465,209 @@ module pdu_tb;
     $finish;
   endfunction
 
+  // start slots and completion edges of long operations by the transfer rules of the interface, for the given
+  // occupancy of the multiplier (unit 0) and the divider (unit 1). Every edge is stepped in order, before the
+  // operation accepted at that edge.
+  class transfer_rule;
+    localparam int SIZE = 16;
+    int occupancy [2];
+    int count;
+    int tag [SIZE];
+    int accepted [SIZE];
+    int unit [SIZE];
+    bit early [SIZE];
+    bit waits [SIZE];
+    int slot [SIZE];
+    int writeback [SIZE];
+    int done [SIZE];
+    int last_slot [2];
+    bit last_early [2];
+    int last_start [2];
+    int last_queued;
+
+    function new(input int multiplier, input int divider);
+      occupancy[0] = multiplier;
+      occupancy[1] = divider;
+      clear();
+    endfunction
+
+    function void clear();
+      count = 0;
+      last_queued = -NEVER;
+      for (int u = 0; u < 2; u++) begin
+        last_slot[u] = -NEVER;
+        last_early[u] = 1'b0;
+        last_start[u] = -NEVER;
+      end
+    endfunction
+
+    function int find(input int op_tag, input int op_accepted);
+      for (int k = 0; k < count; k++) if (tag[k] == op_tag && accepted[k] == op_accepted) return k;
+      return -1;
+    endfunction
+
+    function void remove(input int index);
+      for (int k = index; k < count - 1; k++) begin
+        tag[k] = tag[k + 1];
+        accepted[k] = accepted[k + 1];
+        unit[k] = unit[k + 1];
+        early[k] = early[k + 1];
+        waits[k] = waits[k + 1];
+        slot[k] = slot[k + 1];
+        writeback[k] = writeback[k + 1];
+        done[k] = done[k + 1];
+      end
+      count--;
+    endfunction
+
+    // an operation whose completion edge has passed
+    function int overdue(input int at);
+      for (int k = 0; k < count; k++) if (done[k] >= 0 && done[k] < at) return k;
+      return -1;
+    endfunction
+
+    function bit writeback_at(input int at, input bit multiplier_only);
+      for (int k = 0; k < count; k++)
+        if (writeback[k] == at && !(multiplier_only && unit[k] != 0)) return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function void start(input int index, input int at);
+      int u;
+      u = unit[index];
+      waits[index] = 1'b0;
+      slot[index] = at;
+      last_slot[u] = at;
+      last_early[u] = early[index];
+      if (early[index]) begin
+        done[index] = at + 7;
+      end else begin
+        last_start[u] = at;
+        if (u == 0) begin
+          writeback[index] = at + MUL_DUE - 7;
+          done[index] = at + MUL_DUE;
+        end
+      end
+    endfunction
+
+    // a divide's write-back slot is taken when its result is held, one edge later when a multiply's result took
+    // it. A queued start takes a slot that no write-back takes and that does not follow another queued start,
+    // and goes to the oldest waiting operation that its unit allows, from its earliest slot: three edges after
+    // its acceptance, and no earlier than the slot of the operation of its unit before it plus the occupancy,
+    // or plus 5 when that one completed early.
+    function void step(input int at);
+      bit seen [2];
+      int u;
+      int earliest;
+      for (int k = 0; k < count; k++)
+        if (unit[k] == 1 && !early[k] && !waits[k] && done[k] < 0 && slot[k] + DIV_DUE - 7 == at) begin
+          writeback[k] = writeback_at(at, 1'b1) ? at + 1 : at;
+          done[k] = writeback[k] + 7;
+        end
+      if (writeback_at(at, 1'b0) || last_queued == at - 1) return;
+      seen = '{1'b0, 1'b0};
+      for (int k = 0; k < count; k++) begin
+        u = unit[k];
+        if (!waits[k] || seen[u]) continue;
+        seen[u] = 1'b1;
+        earliest = accepted[k] + 3;
+        if (last_slot[u] + (last_early[u] ? 5 : occupancy[u]) > earliest)
+          earliest = last_slot[u] + (last_early[u] ? 5 : occupancy[u]);
+        if (earliest <= at) begin
+          start(k, at);
+          last_queued = at;
+          return;
+        end
+      end
+    endfunction
+
+    // a long operation starts in its own slot when no operation of its unit waits or has its slot in the two
+    // edges before, and the unit's last start was an occupancy or more ago
+    function void accept(input int at, input int op_tag, input int op_unit, input bit op_early);
+      bit own;
+      if (count == SIZE) fail("more than 16 long operations followed by the transfer rules");
+      own = last_slot[op_unit] < at - 2 && at >= last_start[op_unit] + occupancy[op_unit];
+      for (int k = 0; k < count; k++) if (waits[k] && unit[k] == op_unit) own = 1'b0;
+      tag[count] = op_tag;
+      accepted[count] = at;
+      unit[count] = op_unit;
+      early[count] = op_early;
+      waits[count] = 1'b1;
+      slot[count] = -1;
+      writeback[count] = -NEVER;
+      done[count] = -1;
+      count++;
+      if (own) start(count - 1, at);
+    endfunction
+
+  endclass
+
+  // every long operation against the transfer rules, from an edge with none outstanding once the occupancies are
+  // measured. A core reset, or a divide that may go either way while CONTROL bit 1 changes, stops the following
+  // until none is outstanding again.
+  transfer_rule transfer_live;
+  bit transfer_armed = 1'b0;
+  bit transfer_following = 1'b0;
+  int transfer_counts [3] = '{0, 0, 0};
+
+  function automatic string transfer_detail(input int index);
+    if (transfer_live.waits[index]) return "no start slot yet";
+    if (transfer_live.done[index] < 0)
+      return $sformatf("start slot %0d and no write-back slot yet", transfer_live.slot[index]);
+    return $sformatf("start slot %0d and completion %0d", transfer_live.slot[index], transfer_live.done[index]);
+  endfunction
+
+  function automatic void transfer_complete(input int tag);
+    int index;
+    if (!transfer_following) return;
+    index = transfer_live.find(tag, pend_issue[tag]);
+    if (index < 0) return;
+    if (transfer_live.done[index] != cycle)
+      fail($sformatf("long operation tag %0d opcode %0d accepted at %0d completed at %0d, %s%s", tag, pend_opcode[tag],
+                     pend_issue[tag], cycle, "where the transfer rules give ", transfer_detail(index)));
+    transfer_counts[0]++;
+    if (transfer_live.slot[index] != transfer_live.accepted[index]) transfer_counts[1]++;
+    if (transfer_live.early[index]) transfer_counts[2]++;
+    transfer_live.remove(index);
+  endfunction
+
+  function automatic void transfer_edge();
+    int index;
+    if (!transfer_following && transfer_armed && reset_phase == 0 && long_outstanding == 0) begin
+      transfer_following = 1'b1;
+      transfer_live.clear();
+    end
+    if (!transfer_following) return;
+    index = transfer_live.overdue(cycle);
+    if (index >= 0)
+      fail($sformatf("long operation tag %0d opcode %0d accepted at %0d did not complete at %0d, %s%s",
+                     transfer_live.tag[index], pend_opcode[transfer_live.tag[index]], transfer_live.accepted[index],
+                     transfer_live.done[index], "where the transfer rules give ", transfer_detail(index)));
+    transfer_live.step(cycle);
+  endfunction
+
+  function automatic void transfer_stop();
+    transfer_following = 1'b0;
+  endfunction
+
+  // completions of the worked cases, at the stated edge and with the stated status
+  function automatic void check_stated();
+    int tag;
+    for (int k = 0; k < stated_count; k++) begin
+      tag = stated_tag[k];
+      if (complete_valid && complete_tag == tag && pend_busy[tag] && pend_issue[tag] == stated_issue[k]) begin
+        if (cycle != stated_edge[k] || complete_status !== stated_status[k])
+          fail($sformatf("%s: tag %0d accepted at %0d completed at %0d with status %0d, expected %0d with status %0d",
+                         stated_case, tag, stated_issue[k], cycle, complete_status, stated_edge[k],
+                         stated_status[k]));
+        stated_issue[k] = -1;
+      end else if (stated_issue[k] >= 0 && cycle > stated_edge[k]) begin
+        fail($sformatf("%s: tag %0d accepted at %0d did not complete at %0d", stated_case, tag,
+                       stated_issue[k], stated_edge[k]));
+      end
+    end
+  endfunction
+
   // monitor
   function automatic void retire(input int tag);
     for (int k = 0; k < 3; k++) if (pend_reads[tag][k]) reg_readers[pend_source[tag][k]]--;
@@ -482,6 +694,7 @@ module pdu_tb;
     outstanding_count = 0;
     last_writeback[0] = -1;
     last_writeback[1] = -1;
+    transfer_stop();
     purged = 1'b1;
   endfunction
 
@@ -496,6 +709,7 @@ module pdu_tb;
       if (reset_phase != 1) begin
         reset_phase = 1;
         reset_edge = cycle;
+        transfer_stop();
         purged = 1'b0;
         hold_is_set = 1'b0;
         hold_may_be_set = 1'b0;
@@ -520,6 +734,7 @@ module pdu_tb;
       fail($sformatf("completion of tag %0d after the core reset took effect", tag));
     if (!pend_busy[tag]) fail($sformatf("completion of tag %0d, which is not outstanding", tag));
     if (pend_store[tag]) fail($sformatf("completion of tag %0d, which is a STORE", tag));
+    transfer_complete(tag);
     expected = pend_expect[tag];
     latency = cycle - pend_issue[tag];
     if (complete_dest !== pend_dest[tag] || complete_write !== expected.write || complete_cc !== expected.cc ||
@@ -748,6 +963,7 @@ module pdu_tb;
         if ((pend_opcode[other] <= OP_MULH) == (opcode <= OP_MULH)) unit_busy = 1'b1;
       end
       pend_long_unit[tag] = 1'b1;
+      if (transfer_following) transfer_live.accept(cycle, tag, opcode <= OP_MULH ? 0 : 1, expected.early);
       long_outstanding++;
       last_long_accept = cycle;
       long_count++;
@@ -792,10 +1008,12 @@ module pdu_tb;
     ready_history[cycle % 1024] = issue_ready;
     if (power_on && cycle >= 8) power_on = 1'b0;
     if (!power_on) begin
+      check_stated();
       check_completion();
       check_store();
       check_deadlines();
       check_ready();
+      transfer_edge();
     end
     check_source_rule();
     accept_load();
@@ -1475,7 +1693,11 @@ module pdu_tb;
       mixed_weights();
     endtask
 
+    // the occupancies are measured first, so that the transfer rules follow every long operation of the run
     static task run_random();
+      single_cycle_weights();
+      fill_registers(48, 1'b0);
+      measure_long_units();
       for (int segment = 0; segment < 16; segment++) begin
         issue_percent = 30 + random_below(71);
         load_percent = 10 + random_below(60);
@@ -2089,6 +2311,8 @@ module pdu_tb;
       if (div_occupancy > div_latency - 6)
         fail($sformatf("back-to-back divides started %0d edges apart, expected at most %0d", div_occupancy,
                        div_latency - 6));
+      transfer_live = new(mul_occupancy, div_occupancy);
+      transfer_armed = 1'b1;
     endtask
 
     // queued early completions against a long write-back. Sweep 0 runs a MUL beside a DIV or REM that waits
@@ -2320,6 +2544,7 @@ module pdu_tb;
       moved_starts = 0;
       divides_after_multiply = 0;
 
+      worked_cases();
       overlap_pairs();
       overlap_chains();
       overlap_streams();
@@ -2336,6 +2561,126 @@ module pdu_tb;
       if (moved_starts == 0) fail("no queued multiply found a write-back in the slot of its free edge");
       if (divides_after_multiply == 0) fail("no divide was written back one edge late behind a multiply");
       drain();
+    endtask
+
+    // the worked cases of the transfer rules: the operations in acceptance order, their edges counted from the
+    // first acceptance, and their statuses
+    static function bit worked_case(input int index, output string name, output int count,
+                                    output logic [3:0] codes [4], output int edges [4],
+                                    output logic [2:0] statuses [4]);
+      count = 2;
+      codes = '{OP_MUL, OP_MUL, OP_MUL, OP_MUL};
+      edges = '{0, 1, 2, 3};
+      statuses = '{ST_NONE, ST_NONE, ST_NONE, ST_NONE};
+      case (index)
+        0: begin
+          name = "MUL 0, MUL 1, MUL 2";
+          count = 3;
+        end
+        1: begin
+          name = "MUL 0, MUL with invalid a 1, MUL 2";
+          count = 3;
+          statuses[1] = ST_DATA;
+        end
+        2, 3, 4: begin
+          name = $sformatf("MUL with invalid a 0, MUL %0d", index - 1);
+          edges[1] = index - 1;
+          statuses[0] = ST_DATA;
+        end
+        5: begin
+          name = "MUL 0, MUL 15";
+          edges[1] = 15;
+        end
+        6: begin
+          name = "DIV 0, DIV 1, MUL 48, MUL 50";
+          count = 4;
+          codes = '{OP_DIV, OP_DIV, OP_MUL, OP_MUL};
+          edges = '{0, 1, 48, 50};
+        end
+        7: begin
+          name = "DIV 0, MUL 48, MUL 50, DIV 53";
+          count = 4;
+          codes = '{OP_DIV, OP_MUL, OP_MUL, OP_DIV};
+          edges = '{0, 48, 50, 53};
+        end
+        8: begin
+          name = "DIV with a zero divisor 0, DIV 1";
+          codes = '{OP_DIV, OP_DIV, OP_DIV, OP_DIV};
+          statuses[0] = ST_DIVIDE;
+        end
+        default: return 1'b0;
+      endcase
+      return 1'b1;
+    endfunction
+
+    // each worked case accepted at its own edges from an edge with issue_ready high, with single-cycle traffic
+    // between. The completion edges come from the transfer rules for the measured occupancies, and each edge and
+    // status is checked exactly.
+    static task worked_cases();
+      string name;
+      int count;
+      logic [3:0] codes [4];
+      int edges [4];
+      logic [2:0] statuses [4];
+      int registers [4][2];
+      word_t values [2];
+      transfer_rule plan;
+      int placed;
+      int base;
+      string slots;
+      string completions;
+      for (int index = 0; worked_case(index, name, count, codes, edges, statuses); index++) begin
+        plan = new(mul_occupancy, div_occupancy);
+        placed = 0;
+        for (int at = 0; at < 400; at++) begin
+          plan.step(at);
+          if (placed < count && edges[placed] == at) begin
+            plan.accept(at, placed, codes[placed] <= OP_MULH ? 0 : 1, statuses[placed] != ST_NONE);
+            placed++;
+          end
+        end
+        for (int k = 0; k < count; k++)
+          if (plan.done[k] < 0) fail($sformatf("the transfer rules give no completion for worked case %s", name));
+
+        drain();
+        wait_long_quiet();
+        for (int k = 0; k < count; k++) begin
+          values[0] = codes[k] <= OP_MULH ? number_of_length(1 + random_below(15), random_sign()) : random_number(1'b0);
+          values[1] = number_of_length(1 + random_below(codes[k] <= OP_MULH ? 15 : 12), random_sign());
+          if (statuses[k] == ST_DATA) values[0] = spoil(values[0]);
+          if (statuses[k] == ST_DIVIDE) values[1][127:4] = '0;
+          for (int j = 0; j < 2; j++) loaded_register(values[j], registers[k][j]);
+        end
+        next_edge();
+
+        // traffic keeps off the operands until they are read
+        for (int k = 0; k < count; k++) for (int j = 0; j < 2; j++) reg_readers[registers[k][j]]++;
+        wait_ready();
+        base = cycle + 1;
+        stated_case = {"worked case ", name};
+        for (int k = 0; k < count; k++) begin
+          filler_until(base + edges[k]);
+          for (int j = 0; j < 2; j++) reg_readers[registers[k][j]]--;
+          stated_tag[k] = put_op(codes[k], registers[k][0], registers[k][1], 0, 1'b0, fresh_register(), 6'd0, 4'd0);
+          stated_issue[k] = cycle + 1;
+          stated_edge[k] = base + plan.done[k];
+          stated_status[k] = statuses[k];
+          stated_count = k + 1;
+        end
+        next_edge();
+        traffic_with_filler(10);
+        wait_long_quiet();
+        stated_count = 0;
+
+        slots = "";
+        completions = "";
+        for (int k = 0; k < count; k++) begin
+          slots = {slots, $sformatf(" %0d", plan.slot[k])};
+          completions = {completions, $sformatf(" %0d", plan.done[k])};
+          if (statuses[k] != ST_NONE) completions = {completions, $sformatf(" (status %0d)", statuses[k])};
+        end
+        $display("worked case %s: start slots%s, completions%s", name, slots, completions);
+      end
     endtask
 
     static function word_t signed_as(input word_t value, input bit minus);
@@ -3161,6 +3506,9 @@ module pdu_tb;
                accepted_count, long_count, completed_count, exception_count, stored_count);
       $display("run %s: %0d loads, %0d loads ignored in reset, issue_ready low on %0d edges", test_name, loaded_count,
                ignored_loads, ready_low_edges);
+      if (transfer_armed)
+        $display("run %s: %0d long operations completed as the transfer rules give, %0d from the queue, %0d early",
+                 test_name, transfer_counts[0], transfer_counts[1], transfer_counts[2]);
       $display("FIGURE cycles %0d", cycle);
       $display("BENCH PASS");
       $finish;
