@@ -163,6 +163,7 @@ module pdu_tb;
   int reg_vis_store [128];
   int reg_writers [128];
   int reg_readers [128];
+  bit reg_kept [128];
   int conflict_register = -1;
   bit conflict_load_wins = 1'b1;
   bit relaxed_load = 1'b0;
@@ -686,6 +687,7 @@ module pdu_tb;
       reg_defined[r] = 1'b0;
       reg_writers[r] = 0;
       reg_readers[r] = 0;
+      reg_kept[r] = 1'b0;
       reg_vis_operand[r] = 0;
       reg_vis_store[r] = 0;
     end
@@ -1175,8 +1177,9 @@ module pdu_tb;
                                (decimal::reads_c(planned.opcode, planned.use_c) && planned.src_c == r));
     endfunction
 
+    // the traffic neither reads nor writes a kept register
     static function bit readable(input int r, input bit for_store);
-      if (planned_writes(r)) return 1'b0;
+      if (planned_writes(r) || reg_kept[r]) return 1'b0;
       if (load_planned && load_planned_dest == r) return 1'b1;
       if (!reg_defined[r]) return 1'b0;
       if (peek_visible(r)) return 1'b1;
@@ -1188,7 +1191,7 @@ module pdu_tb;
     endfunction
 
     static function bit writable(input int r);
-      return reg_writers[r] == 0 && reg_readers[r] == 0 && !(load_planned && load_planned_dest == r) &&
+      return reg_writers[r] == 0 && reg_readers[r] == 0 && !reg_kept[r] && !(load_planned && load_planned_dest == r) &&
              !planned_writes(r) && !planned_reads(r);
     endfunction
 
@@ -1748,6 +1751,12 @@ module pdu_tb;
         loaded_register(random_number(1'b0), dividend);
         loaded_register(number_of_length(8 + random_below(20), random_sign()), divisor);
         loaded_register(number_of_length(random_below(6), 4'hc), high);
+
+        // a reader of the divisor still outstanding at the completion, or a write to a or b, would make the
+        // rewrite or the ADD below break the source or visibility rule
+        reg_kept[a] = 1'b1;
+        reg_kept[b] = 1'b1;
+        reg_kept[divisor] = 1'b1;
         wait_ready();
         void'(put_op(OP_DIV, a, b, 0, 1'b0, fresh_register(), 6'd0, 4'd0));
         next_edge();
@@ -1766,6 +1775,9 @@ module pdu_tb;
         end while (1'b1);
         if (waited < 100)
           fail($sformatf("the second DIV completed %0d edges after issue, so it did not wait", waited + 1));
+        reg_kept[a] = 1'b0;
+        reg_kept[b] = 1'b0;
+        reg_kept[divisor] = 1'b0;
 
         case (variant)
           0: plan_load(divisor, number_of_length(1 + random_below(30), random_sign()));
@@ -3541,6 +3553,7 @@ module pdu_tb;
       reg_vis_store[r] = 0;
       reg_writers[r] = 0;
       reg_readers[r] = 0;
+      reg_kept[r] = 1'b0;
     end
     for (int tag = 0; tag < 64; tag++) begin
       pend_busy[tag] = 1'b0;
