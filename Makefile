@@ -192,7 +192,7 @@ revb-views: $(REVB_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory views VIEWS=build/views_revb VIEWS_VARIANT=revb
 
 $(STAMPS)/revb_source: FORCE
-	$(call stamp,eco/revb.patch design.json $(RTL_FILES) tb/pdu_tb.sv)
+	$(call stamp,eco/revb.patch design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv)))
 
 $(REVB)/design.json: $(STAMPS)/revb_source
 	rm -rf $(REVB)

@@ -149,7 +149,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
    localparam logic [3:0] CSR_CONTROL = 4'h0;
    localparam logic [3:0] CSR_STATUS = 4'h1;
-@@ -254,6 +255,39 @@
+@@ -264,6 +265,39 @@
    bit hold_may_be_set = 1'b0;
    bit csr_holdoff_check = 1'b0;
    int moving_pins_offset = -1;
@@ -189,7 +189,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
    // statistics
    int accepted_count = 0;
-@@ -353,7 +387,8 @@
+@@ -363,7 +397,8 @@
      endfunction
  
      static function outcome_t reference(input logic [3:0] opcode, input logic use_c, input logic [5:0] shift,
@@ -199,7 +199,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        outcome_t result;
        wide_t ma;
        wide_t mb;
-@@ -382,6 +417,10 @@
+@@ -392,6 +427,10 @@
          result.status = ST_DATA;
          return result;
        end
@@ -210,7 +210,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
        ma = magnitude(a);
        mb = magnitude(b);
-@@ -402,7 +441,9 @@
+@@ -412,7 +451,9 @@
              sum = mb - ma;
              exact_minus = b_minus;
            end
@@ -221,7 +221,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
          end
          OP_MUL, OP_MULH: begin
            product = ma * mb;
-@@ -499,6 +540,7 @@
+@@ -715,6 +756,7 @@
          purged = 1'b0;
          hold_is_set = 1'b0;
          hold_may_be_set = 1'b0;
@@ -229,7 +229,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      end else if (reset_phase == 1) begin
        reset_phase = 2;
-@@ -510,6 +552,95 @@
+@@ -726,6 +768,95 @@
        fail({"issue_ready not high three edges after rst_n was sampled high", ready_hint()});
    endfunction
  
@@ -325,15 +325,15 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
    function automatic void check_completion();
      int tag;
      outcome_t expected;
-@@ -521,6 +652,7 @@
-     if (!pend_busy[tag]) fail($sformatf("completion of tag %0d, which is not outstanding", tag));
+@@ -738,6 +869,7 @@
      if (pend_store[tag]) fail($sformatf("completion of tag %0d, which is a STORE", tag));
+     transfer_complete(tag);
      expected = pend_expect[tag];
 +    if (pend_either[tag] && complete_status === ST_MILLICODE) expected = pend_millicode[tag];
      latency = cycle - pend_issue[tag];
      if (complete_dest !== pend_dest[tag] || complete_write !== expected.write || complete_cc !== expected.cc ||
          complete_status !== expected.status || (expected.write && complete_data !== expected.data))
-@@ -553,6 +685,7 @@
+@@ -770,6 +902,7 @@
        reg_vis_operand[pend_dest[tag]] = cycle;
        reg_vis_store[pend_dest[tag]] = cycle;
      end
@@ -341,7 +341,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      if (expected.status != ST_NONE && expected.status != ST_OVERFLOW) exception_count++;
      done_edge[tag] = cycle;
      for (int k = 0; k < watch_count; k++)
-@@ -686,6 +819,7 @@
+@@ -903,6 +1036,7 @@
      if (reset_phase == 2 && issue_ready) reset_phase = 0;
      if (!(issue_valid && issue_ready)) return;
      if (reset_phase != 0) fail("operation accepted during the core reset");
@@ -349,7 +349,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      tag = issue_tag;
      opcode = issue_opcode;
      if (pend_busy[tag]) fail($sformatf("bench rule: tag %0d reused while outstanding", tag));
-@@ -736,11 +870,33 @@
+@@ -953,11 +1087,33 @@
      end
      if (override_operands)
        expected = decimal::reference(opcode, issue_use_c, issue_shift, issue_round, override_value[0], override_value[1],
@@ -385,7 +385,15 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      unit_busy = 1'b0;
      if (decimal::long_opcode(opcode)) begin
        for (int other = 0; other < 64; other++) begin
-@@ -754,8 +910,8 @@
+@@ -965,6 +1121,7 @@
+         if ((pend_opcode[other] <= OP_MULH) == (opcode <= OP_MULH)) unit_busy = 1'b1;
+       end
+       pend_long_unit[tag] = 1'b1;
++      if (pend_either[tag]) transfer_stop();
+       if (transfer_following) transfer_live.accept(cycle, tag, opcode <= OP_MULH ? 0 : 1, expected.early);
+       long_outstanding++;
+       last_long_accept = cycle;
+@@ -972,8 +1129,8 @@
      end else begin
        single_accepted++;
      end
@@ -396,7 +404,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        pend_due[tag] = cycle + (opcode <= OP_MULH ? MUL_DUE : DIV_DUE);
  
      if (opcode <= OP_SRP) begin
-@@ -789,6 +945,14 @@
+@@ -1007,6 +1164,14 @@
      cycle = cycle + 1;
      if (cycle > cycle_limit) fail($sformatf("watchdog after %0d clk cycles", cycle_limit));
      track_reset();
@@ -411,7 +419,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      ready_history[cycle % 1024] = issue_ready;
      if (power_on && cycle >= 8) power_on = 1'b0;
      if (!power_on) begin
-@@ -805,8 +969,21 @@
+@@ -1025,8 +1190,21 @@
      else long_quiet++;
    end
  
@@ -433,7 +441,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      if (service_checking && service_cycle >= service_quiet_until) begin
        if (csr_ack && csr_phase == 0) fail("csr_ack high with no request");
      end
-@@ -880,6 +1057,10 @@
+@@ -1100,6 +1278,10 @@
        return decimal::compose(wide_t'(value), minus);
      endfunction
  
@@ -444,7 +452,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      static function word_t shifted_one(input int position, input int digit, input bit minus);
        return decimal::compose(wide_t'(digit) * power_of_ten(position), minus);
      endfunction
-@@ -1275,6 +1456,11 @@
+@@ -1496,6 +1678,11 @@
        if (write && address == CSR_CONTROL) begin
          if (data[0]) hold_may_be_set = 1'b1;
          else hold_is_set = 1'b0;
@@ -456,7 +464,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      endfunction
  
-@@ -1292,6 +1478,14 @@
+@@ -1513,6 +1700,14 @@
        if (csr_write && csr_addr == CSR_CONTROL) begin
          if (csr_wdata[0]) hold_is_set = 1'b1;
          else hold_may_be_set = 1'b0;
@@ -471,7 +479,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        end
      endtask
  
-@@ -1340,22 +1534,29 @@
+@@ -1561,22 +1756,29 @@
      endtask
  
      // resets and clocks
@@ -507,7 +515,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
            end
          end
        join_none
-@@ -1643,12 +1844,13 @@
+@@ -1877,12 +2079,13 @@
        quotient[1] = {{120'h0, 4'h2, 4'hc}, 2'd2, ST_NONE, 2'b10};
        remainder[1] = {{124'h0, 4'hc}, 2'd0, ST_NONE, 2'b10};
        for (int pair = 0; pair < 2; pair++) begin
@@ -525,7 +533,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
                       remainder[pair], "REM");
  
          drain();
-@@ -2687,7 +2889,7 @@
+@@ -3046,7 +3249,7 @@
            line[15:11] != 0 || line[7:1] != 0 || (!filed.write && filed.data != 0))
          fail($sformatf("vector %0d has bits set outside its fields", index));
        computed = decimal::reference(line[563:560], line[552], line[549:544], line[539:536], line[535:408],
@@ -534,7 +542,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        if (line[563:560] == OP_STORE ? filed.write :
            (computed.write != filed.write || computed.cc != filed.cc || computed.status != filed.status ||
             (filed.write && computed.data != filed.data)))
-@@ -2705,12 +2907,14 @@
+@@ -3064,12 +3267,14 @@
        int registers [3];
        int used;
        logic [567:0] line;
@@ -551,7 +559,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
        $display("replaying %0d vectors", count);
        for (int i = 0; i < count; i++) check_vector(i);
        single_cycle_weights();
-@@ -3092,29 +3296,31 @@
+@@ -3451,29 +3656,31 @@
  
        // reserved bits and unmapped addresses
        csr_set(CSR_CONTROL, 32'hffff_fffe);
@@ -587,18 +595,21 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
        // idle while a divide runs, and hold_issue set while it finishes
        for (int k = 0; k < 2; k++) begin
-@@ -3150,6 +3356,530 @@
+@@ -3509,6 +3716,565 @@
        directed_write_conflict();
      endtask
  
-+    // zero sums, divides sent to millicode and CONTROL bit 1
++    // zero sums, divides sent to millicode and CONTROL bit 1. The occupancies are measured first, so that every
++    // long operation of the run is followed by the transfer rules.
 +    static task run_millicode();
 +      int spacing;
 +      single_cycle_weights();
-+      fill_registers(24, 1'b0);
++      fill_registers(48, 1'b0);
++      measure_long_units();
 +      millicode_zero_sums();
 +      millicode_control();
 +      millicode_divides();
++      millicode_stream();
 +      millicode_mix();
 +
 +      // divides use the divider again once the bit is clear
@@ -801,6 +812,38 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
 +        void'(put_op(OP_ADD, kept[i], kept[i], 0, 1'b0, fresh_register(), 6'd0, 4'd0));
 +      end
 +      drain();
++    endtask
++
++    // divides sent to millicode and offered at every edge from edge 0 complete at 7, 12, 17 and so on, every five
++    // edges, because each waits in the queue for the slot of the one before plus 5
++    static task millicode_stream();
++      int base;
++      int count;
++      string accepted;
++      string completed;
++      drain();
++      stated_case = "millicode divides offered at every edge";
++      accepted = "";
++      completed = "";
++      count = 0;
++      wait_ready();
++      base = cycle + 1;
++      while (count < 6) begin
++        if (issue_ready) begin
++          stated_tag[count] = put_picked(count % 2 == 1 ? OP_REM : OP_DIV, 2);
++          stated_issue[count] = cycle + 1;
++          stated_edge[count] = base + 7 + 5 * count;
++          stated_status[count] = ST_MILLICODE;
++          accepted = {accepted, $sformatf(" %0d", cycle + 1 - base)};
++          completed = {completed, $sformatf(" %0d", 7 + 5 * count)};
++          count++;
++          stated_count = count;
++        end
++        next_edge();
++      end
++      wait_long_quiet();
++      stated_count = 0;
++      $display("millicode divides offered at every edge: accepted at%s, completed at%s", accepted, completed);
 +    endtask
 +
 +    // divides sent to millicode between ADDs and SUBs at every ready edge, then with multiplies in flight. Like a
@@ -1118,7 +1161,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
      // end of run
      static task finish_run();
        csr_expect(CSR_STATUS, 32'h2, 32'hffff_ffff, "STATUS at the end of the run");
-@@ -3231,7 +3961,7 @@
+@@ -3594,7 +4360,7 @@
      for (int i = 0; i < test_name.len(); i++) random_state = random_state * 64'd31 + 64'(test_name[i]);
      if (random_state == 0) random_state = 64'h1;
      cycle_limit = test_name == "vectors" ? 40000 : test_name == "workload" ? 14000 :
@@ -1127,7 +1170,7 @@ diff -ru a/tb/pdu_tb.sv b/tb/pdu_tb.sv
  
      driver::start_clocks();
      driver::power_on_reset();
-@@ -3247,6 +3977,7 @@
+@@ -3610,6 +4376,7 @@
        "reset_port": driver::run_reset_port();
        "exceptions": driver::run_exceptions();
        "overlap": driver::run_overlap();
