@@ -430,7 +430,7 @@ BENCH_CHECKS ?= $$(python3 -c "import tomllib; print(' '.join(f for bench in tom
 BENCH_PLUSARGS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 
 .PHONY: bench-mul16 bench-mul16-release10 bench-stale-flags-bad bench-stale-picks-bad bench-early-writeback-bad \
-	bench-divider-wait-bad bench-stream-bad
+	bench-divider-wait-bad bench-stream-bad bench-queued-commit-bad bench-millicode-bad
 
 # a copy of the RTL in $(1)/rtl with the patches $(2) applied in order
 define mul16_source
@@ -469,7 +469,7 @@ bench-mul16:
 	$(call mul16_bench,$(MUL16)/model,tb/pdu_tb.sv)
 	$(call mul16_runs,$(MUL16)/model)
 	grep '^FIGURE' $(MUL16)/model/test_workload.log
-	grep -E '^long (latencies|occupancies)|offsets reached|^overlapping multiplies|^queued multiplies' \
+	grep -E '^long (latencies|occupancies)|offsets reached|^overlapping multiplies|^queued multiplies|^worked case|transfer rules give' \
 		$(MUL16)/model/test_longops.log
 	! grep -q '^FAIL' $(MUL16)/model/verdicts.txt
 
@@ -491,20 +491,27 @@ bench-mul16-release10:
 	grep -qE '^FAIL \+test=longops: BENCH FAIL: no queued early completion started -?[0-9]+ edges from the DIV write-back' \
 		$(MUL16)/release10_on_model/verdicts.txt
 
-# one bad case: $(1) its folder, $(2) the patches, $(3) the run's plusargs, $(4) an extended regular expression
-# that the run's log must match
+# one run of a bad case: $(1) the folder of its bench, $(2) the plusargs, $(3) the log, $(4) an extended regular
+# expression that the first failure in the log must match
+define mul16_bad_run
+	-$(1)/obj/bench $(2) +period_ns=1.0667 > $(3) 2>&1
+	grep -E '^BENCH|%Error' $(3)
+	! grep -q '^BENCH PASS' $(3)
+	! grep -q '^BENCH FAIL: unknown test' $(3)
+	grep -m 1 -E '^BENCH FAIL|%Error' $(3) | grep -qE '$(4)'
+endef
+
+# one bad case: $(1) its folder, $(2) the patches, $(3) the run's plusargs, $(4) as for mul16_bad_run
 define mul16_bad
 	$(call mul16_source,$(1),$(2))
 	$(call mul16_bench,$(1),tb/pdu_tb.sv)
-	-$(1)/obj/bench $(3) +period_ns=1.0667 > $(1)/run.log 2>&1
-	grep -E '^BENCH|%Error' $(1)/run.log
-	! grep -q '^BENCH PASS' $(1)/run.log
-	! grep -q '^BENCH FAIL: unknown test' $(1)/run.log
-	grep -qE '$(4)' $(1)/run.log
+	$(call mul16_bad_run,$(1),$(3),$(1)/run.log,$(4))
 endef
 
 OVERLAP_DATA_FAILS = ^BENCH FAIL: tag [0-9]+ opcode [23] issued at [0-9]+: got .*\(test overlap,
-OVERLAP_EDGE_FAILS = ^BENCH FAIL: multiply tag [0-9]+ accepted at .* completed at [0-9]+, expected [0-9]+ \(test overlap,
+TRANSFER_EDGE_FAILS = ^BENCH FAIL: long operation tag [0-9]+ opcode [23] accepted at [0-9]+ (did not complete|completed) at [0-9]+, where the transfer rules give
+DIVIDE_EDGE_FAILS = ^BENCH FAIL: long operation tag [0-9]+ opcode [45] accepted at [0-9]+ completed at [0-9]+, where the transfer rules give
+WORKED_EDGE_FAILS = ^BENCH FAIL: worked case MUL 0, MUL 1, MUL 2: tag [0-9]+ accepted at [0-9]+ (did not complete|completed) at
 
 # the final add of a multiply reads the flags of the multiply started after it
 bench-stale-flags-bad:
@@ -524,9 +531,30 @@ bench-early-writeback-bad:
 bench-divider-wait-bad:
 	$(call mul16_bad,$(MUL16)/divider_wait,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divider_wait.patch,+test=longops,divider write-back request waited more than one edge)
 
-# the divider's write-back goes first when both units ask
+# the divider's write-back goes first when both units ask, so a divide that the transfer rules place one edge
+# behind a multiply's write-back completes one edge early
 bench-stream-bad:
-	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(OVERLAP_EDGE_FAILS))
+	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(DIVIDE_EDGE_FAILS))
+
+# a queued start of the multiplier looks for a committed start in R1 and R2 alone, so on release 1.0 the third
+# of three multiplies accepted back to back is planned while the second is in the I stage, before it has loaded
+# the counts. The worked case of the overlap run and the transfer rules in the long-operation run must each stop it.
+bench-queued-commit-bad:
+	$(call mul16_bad,$(MUL16)/queued_commit,$(MUL16_CASES)/queued_commit.patch,+test=overlap,$(WORKED_EDGE_FAILS))
+	$(call mul16_bad_run,$(MUL16)/queued_commit,+test=longops,$(MUL16)/queued_commit/longops.log,$(TRANSFER_EDGE_FAILS))
+
+# revision B: a divide sent to millicode ends its commitment when it enters R2, so the divide accepted one edge
+# after it starts from the queue one edge early, and the stream of millicode divides completes at 11 instead of 12
+MILLICODE_BAD = $(OWN_CHECKS)/millicode_bad
+MILLICODE_FAILS = ^BENCH FAIL: millicode divides offered at every edge: tag [0-9]+ accepted at [0-9]+ completed at [0-9]+ with status 5, expected
+
+bench-millicode-bad: $(REVB)/design.json
+	rm -rf $(MILLICODE_BAD)
+	mkdir -p $(MILLICODE_BAD)
+	cp -r $(REVB)/rtl $(MILLICODE_BAD)/rtl
+	patch -d $(MILLICODE_BAD) -p1 --no-backup-if-mismatch < tests/cases/millicode_bad/early_release.patch > /dev/null
+	$(call mul16_bench,$(MILLICODE_BAD),$(REVB)/tb/pdu_tb.sv)
+	$(call mul16_bad_run,$(MILLICODE_BAD),+test=millicode,$(MILLICODE_BAD)/run.log,$(MILLICODE_FAILS))
 
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
