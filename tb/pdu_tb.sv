@@ -551,11 +551,11 @@ module pdu_tb;
       end
     endfunction
 
-    // a divide's write-back slot is taken when its result is held, one edge later when a multiply's result took
-    // it. A queued start takes a slot that no write-back takes and that does not follow another queued start,
-    // and goes to the oldest waiting operation that its unit allows, from its earliest slot: three edges after
-    // its acceptance, and no earlier than the slot of the operation of its unit before it plus the occupancy,
-    // or plus 5 when that one completed early.
+    // a divide's write-back slot comes 63 edges after its start slot, or one edge later when a multiply's
+    // write-back takes that slot. A queued start takes a slot that no write-back takes and that does not follow
+    // another queued start, and goes to the oldest waiting operation that its unit allows from its earliest slot:
+    // three edges after its acceptance, and no earlier than the slot of the operation of its unit before it plus
+    // the occupancy, or plus 5 when that one completed early.
     function void step(input int at);
       bit seen [2];
       int u;
