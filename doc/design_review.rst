@@ -151,8 +151,8 @@ Release 1.1 lets the multiplier take a start every 16 edges and keeps its latenc
 Long operations). The change was reviewed against the requirements, the plan's description of the change and release
 1.0's specification, RTL and testbench. Cases were worked through it edge by edge, and release 1.0's testbench was
 run on a 16-edge scratch model, made of two release 1.0 multipliers taking starts in turn behind a 16-edge start
-count. Five faults were shown, and the specification carries the fix for each. The scratch model and the bad inputs
-named below are kept in ``tests/cases/mul16/``.
+count. Five faults were shown, and the specification carries the fix for each. The project's scratch model of that
+kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +170,10 @@ named below are kept in ``tests/cases/mul16/``.
      - high
      - The final add's copies of the high-half and sign flags are loaded with the last partial product at
        *e* + 17.
-     - ``test=longops``: MUL and MULH pairs started 16, 17, 18 and 19 edges apart with opposite high-half flags and
-       signs, among them MULH +10\ :sup:`30` x +10 then MUL -2 x +3, checked against the reference model. It must
-       fail on a bad input in ``tests/cases/`` that takes the flag copies at *e* + 18.
+     - ``test=longops`` and ``test=overlap``: the MULH of +10\ :sup:`30` by +10 and the MUL of -2 by +3 at distance 1
+       and at the measured occupancy, with their outcomes typed in, and 20 MUL and MULH pairs 1 to 20 edges apart
+       with opposite high-half flags and signs, against the reference model. ``tests/cases/mul16/stale_flags.patch``
+       (``make bench-stale-flags-bad``) must fail.
    * - 16
      - Sweep 1 of release 1.0's early-completion case places its multiplies 63 + *delta* - 19 (or - 38) edges
        after a divide, so that the early operation's start slot falls *delta* edges from the divide's write-back
@@ -182,9 +183,9 @@ named below are kept in ``tests/cases/mul16/``.
      - high
      - The bench measures each long unit's occupancy, as it measures the latency, and derives the sweep targets
        from it. The bench is revised and locked before the RTL changes.
-     - ``test=longops`` on release 1.0 and on the scratch model (``make bench-mul16``), reaching on the model every
-       sweep offset that it reaches on release 1.0. With its targets held at 19 edges (a bad input in
-       ``tests/cases/``) it must fail on the model.
+     - ``test=longops`` measures both occupancies and derives both sweeps from them. On release 1.0 (``make check``)
+       and on the scratch model (``make bench-mul16``) every offset from -6 to 6 but 0 is required and reached.
+       Release 1.0's bench must fail the model in that sweep alone (``make bench-mul16-release10``).
    * - 17
      - One count for starts and write-back, loaded with 16, requests the write-back slot at *e* + 10 and blanks
        slot *e* + 12. The result register takes the held result at *e* + 17, before the final add at *e* + 19, so
@@ -192,18 +193,22 @@ named below are kept in ``tests/cases/mul16/``.
      - medium
      - The write-back keeps its own count, loaded with 19, and requests its slot at *e* + 13 as in release 1.0.
        Only the start rules use the 16-edge count.
-     - ``test=longops``: a lone MUL due at *t* + 25. Bound assertions in the extra bench: every held multiplier
-       result is taken into the result register after its own final add and before the next one, and a divider
-       write-back request waits at most one edge. Bad inputs in ``tests/cases/`` with one count, and with the
-       divider's request held back, must each fail its assertion.
+     - ``test=longops``: a lone MUL due at *t* + 25, and the transfer rules on every long operation. The bound
+       assertions ``tb/pdu_mul_checks.sv`` and ``tb/pdu_issue_checks.sv`` (bound by ``tb/pdu_checks_bind.sv`` in the
+       extra bench of ``signoff/pdu.toml``, run under coverage and mutants): every held multiplier result is taken
+       after its own final add and before the next one, and a divider write-back request waits at most one edge.
+       ``mul16/early_request.patch`` and ``mul16/one_counter.patch`` (``make bench-early-writeback-bad``) and
+       ``mul16/divider_wait.patch`` (``make bench-divider-wait-bad``) must fail their assertions.
    * - 18
      - At *e* + 17 the last partial product of a multiply shifts the multiplier digits and picks while the
        multiply started at *e* + 16 loads its first ones. If the shift wins, the second multiply's first partial
        product uses stale picks.
      - low
      - The load has priority over the shift, which is never used.
-     - ``test=longops``: random back-to-back MUL and MULH pairs and streams with divides finishing among them,
-       checked against the reference model. It must fail on a bad input in ``tests/cases/`` in which the shift wins.
+     - ``test=longops``: four chains of 16 multiplies on random operands, the MUL and MULH pairs, and divide streams
+       across the multiplier's occupancy, against the reference model and the transfer rules.
+       ``mul16/stale_picks.patch`` (``make bench-stale-picks-bad``) and ``mul16/divide_first.patch``
+       (``make bench-stream-bad``) must fail.
    * - 19
      - The change was first put at under 1% of the cell area, but 250 scan flops of 0.3645 um\ :sup:`2` are
        91 um\ :sup:`2`, 1.2% of release 1.0's 7,430 um\ :sup:`2` before their enables.
@@ -236,10 +241,10 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
      - A start of a unit is planned, or taken in its own slot, only while no other start of that unit is committed
        (planned, or in the I, R1 or R2 stage), as in release 1.0's sequencer. The three multiplies start in slots 0,
        16 and 32 and complete at 25, 41 and 57.
-     - ``test=longops``: MUL MUL MUL ADD accepted at 0, 1 and 2, and the multiply stream that fills the queue, on
-       release 1.0 and with ``make bench-mul16``, every tag completing once with the reference model's result.
-       Needed: the three completion edges checked (25, 44 and 63 in release 1.0), and a bad input in
-       ``tests/cases/`` without the commitment that must fail.
+     - ``test=longops``: the worked case MUL 0, MUL 1, MUL 2 with its completion edges from the transfer rules (25, 44
+       and 63 on release 1.0, 25, 41 and 57 on the scratch model), and the transfer rules on every long operation of
+       ``test=longops``, ``test=overlap`` and the random runs. ``mul16/queued_commit.patch``
+       (``make bench-queued-commit-bad``) must fail.
    * - 21
      - The next start after an early completion in a long operation's slot was undefined, and the interface let a
        waiting operation leave the queue only an occupancy after the other's start slot. MUL at 0, MUL with an
@@ -251,9 +256,10 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
        completion never loads the counts and ends its commitment when it leaves R2 at *s* + 3, so the next start of
        its unit can take its own slot from *s* + 3 or a queued slot from *s* + 5. The cases complete at 25, 23 and
        46 (release 1.0: 25, 26 and 49), and at 7 and 30. A zero divisor and a divide sent to millicode behave alike.
-     - Needed in ``test=longops``: both cases with their completion edges, the second MUL also accepted at 2 and at
-       3 (30 and 28), and a DIV with a zero divisor at 0 then a DIV at 1 (7 and 75). Needed in revision B's
-       ``test=millicode``: divides sent to millicode and offered at every edge, completing at 7, 12, 17 and 22.
+     - ``test=longops``: MUL, MUL with an invalid a, MUL, then MUL with an invalid a followed by a MUL at 1, 2 and 3,
+       and a DIV with a zero divisor followed by a DIV, each completion edge and status checked. Revision B's
+       ``test=millicode``: divides sent to millicode and offered at every edge complete every five edges from 7,
+       and ``millicode_bad/early_release.patch`` (``make bench-millicode-bad``) must fail.
    * - 22
      - Transfers had every early completion at *t* + 7 and in acceptance order, while the plan had a queued one at
        its slot + 7. MUL at 0, then MUL with an invalid a at 1: the second completes at 23, seven edges after its
@@ -262,9 +268,9 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
      - An early completion comes seven edges after its slot, which is the acceptance edge or the blanked start slot
        of a long operation that waited in the queue. The order of acceptance holds only for operations that complete
        seven edges after acceptance.
-     - Every testbench run: a completion later than seven edges after acceptance must fall seven edges after a slot
-       in which ``issue_ready`` was low. ``test=longops``: the early-completion sweeps, whose early operations must
-       wait in the queue. The exact edge is the test needed for row 21.
+     - The transfer rules in ``test=longops``, ``test=overlap`` and the random runs check the edge of every long
+       operation's completion, early ones included. ``test=longops``: the early-completion sweeps and the worked
+       cases of row 21.
    * - 23
      - (a) The order of a queued MUL and a queued DIV that can both start after one edge was not stated. With DIV at
        0 and 1 and MUL at 48 and 50, both waiting operations can take slot 64. (b) The interface let a waiting
@@ -276,8 +282,8 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
        from its earliest one, that is not a write-back slot and does not directly follow another queued start. In
        (a) the DIV takes slot 64 and the MUL slot 67, and accepted in the other order, the MUL takes 64 and the DIV
        67. In (b) the second MUL takes slot 19.
-     - Needed in ``test=longops``: both orders of (a) with their completion edges (70, 134, 73 and 92, and 70, 73,
-       89 and 137), and (b) with the second MUL completing at 44.
+     - ``test=longops``: both orders of (a), completing at 70, 134, 73 and 92, and at 70, 73, 89 and 137 on the scratch
+       model (70, 73, 92 and 134 on release 1.0), and (b), with the second MUL completing at 44.
    * - 24
      - Multiplier phases said that every edge from *e* + 2 on is that of release 1.0, but release 1.0 clears sum,
        carry and low carry at *e* + 2, which release 1.1 replaces at *e* + 3. The reason given for restarting the
