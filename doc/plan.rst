@@ -1254,7 +1254,15 @@ the testbench reports these figures:
      - at most 7
    * - ``mul_cycles``
      - spacing of the completions of back-to-back multiplies
-     - at most 32
+     - 16 (release 1.0 gives 19, within the sign-off limits' 32)
    * - ``div_cycles``
      - spacing of the completions of back-to-back divides
      - at most 66
+
+The long-operation run measures each unit's latency and occupancy before it uses them. It places its cases from the
+measured occupancy, so that one testbench serves a multiplier held for 19 edges (release 1.0) or 16 (release 1.1),
+and it checks the completion edge of every long operation against the start and completion rules of *skink-PDU
+Interface*, section Transfers, as do the overlap and random runs. Assertions bound to the multiplier and the
+sequencer, which gate-level netlists lack, run in a second bench under the coverage and mutant checks: every held
+multiplier result is taken into the result register after its own final add and before the next one, and a divider
+write-back request waits at most one edge.
