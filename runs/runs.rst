@@ -146,7 +146,7 @@ macro has a typical view only, so every path through it is an estimate as well.
      - n/a
      - equal to r10 and r12
    * - r15
-     - 7e3066b (``v1.0``), clean checkout, ``make release``
+     - 7e3066b (release 1.0), clean checkout, ``make release``
      - both revisions to GDS, sign-off under the release bars (PASS, PASS), own checks, GDS comparison, views
      - +22.0 and +21.8
      - 0
@@ -154,6 +154,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router, 0 judged DRC in 52 of 260 windows
      - equal to r13, same final databases
+   * - r16
+     - 15bf159, clean checkout (CI), and r15's netlists
+     - bench on release 1.0 and a 16-edge scratch model, bad cases, gate-level simulation; no flow stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -168,3 +177,4 @@ Records
 - ``r10_r12_rebuild_and_revision_b.rst``: the clean rebuild at sign-off, revision B by spare-cell ECO, and r13.
 - ``r14_views.rst``: standalone hand-off views and their timing against the sign-off figures.
 - ``r15_release.rst``: the release run of release 1.0, compared figure by figure with r13.
+- ``r16_bench_occupancy.rst``: the testbench for either multiplier occupancy, on release 1.0 and a 16-edge model.
