@@ -27,7 +27,9 @@ not the bytes.
 Release 1.1 is under way: the requirements hold the multiplier for 16 cycles at `MUL_DIGITS` = 2, and release 1.0
 holds it for 19. The RTL freeze is lifted for that change alone (see RTL freeze). So far the specification
 describes the 16-edge multiplier, the bench follows the occupancy that it measures and checks overlapping
-multiplies, and the RTL, the layout and the figures below are still release 1.0's.
+multiplies, and the RTL, the layout and the figures below are still release 1.0's. Run r16
+(`runs/r16_bench_occupancy.rst`) shows the revised bench passing release 1.0, in RTL and in gate-level simulation of
+r15's netlists, and a 16-edge scratch model, on which release 1.0's bench fails.
 
 | Target | Specification | Revision A (r15) | Revision B (r15) | Source |
 |---|---|---|---|---|
@@ -130,6 +132,12 @@ Open:
   allows either outcome at *W*. A bit delayed by two edges fails the `millicode` run.
 - `scripts/unit_map.py` fails when a unit gets no placed cell or more than 1% of the logic cells match no unit. That
   was seen on the floorplan database and on a copy with the shifter's cells renamed, which is not kept as a case.
+- The bench's assertions on the multiplier's held result and the divider's write-back wait are bound to internal
+  signals, so they run in an extra bench under the coverage and mutant checks only. Those checks don't count an
+  extra bench at a release, and gate-level simulation runs without it.
+- The bench's model of the transfer rules follows the long-operation, overlap and random runs and revision B's
+  millicode run, but not the other runs or the edges from a core reset until no long operation is outstanding. Four
+  of its new failure messages were never the first failure on a bad input (`runs/r16_bench_occupancy.rst`).
 - `flow/eco_route.tcl` retries revision B's detailed route on DRT-1231 (a pin without an access point). Revision B
   has never needed the retry, so that branch has not run.
 - The views' Liberty models were not timed against the flat netlist at a top level, and their LEF and GDS were not
@@ -150,9 +158,9 @@ which runs `signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutan
 through placement (`make ci-flow`), and after placement the place and floorplan checks, `signoff run --early`, the
 scan shift simulation and their bad cases. Beside the flow it also runs the model's self-test, the four-state
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
-revision B's vectors. It installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when
-one is missing. On a clean clone of commit 177761e with nothing else running, CI passed its 14 steps in 16.1
-minutes, and on one of 7e3066b, with the release run building beside it, in 18.4.
+revision B's vectors, and the bench on the 16-edge scratch model with the bad cases of the bench's new checks. It
+installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
+clean clone of commit 15bf159 with nothing else running, CI passed its 15 steps in 15.6 minutes.
 
 | Target | What it does |
 |---|---|
