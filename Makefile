@@ -556,11 +556,45 @@ bench-millicode-bad: $(REVB)/design.json
 	$(call mul16_bench,$(MILLICODE_BAD),$(REVB)/tb/pdu_tb.sv)
 	$(call mul16_bad_run,$(MILLICODE_BAD),+test=millicode,$(MILLICODE_BAD)/run.log,$(MILLICODE_FAILS))
 
+# the bound assertions run by signoff's extra bench, which a release does not count, on the runs that it names
+# and the overlap run, for either revision
+BENCH_ASSERT_RTL ?= $(RTL_DIR)
+BENCH_ASSERT_TB ?= tb
+BENCH_ASSERT = $(OWN_CHECKS)/$(FINAL_PREFIX)bench_assertions
+
+.PHONY: bench-assertions
+bench-assertions:
+	rm -rf $(BENCH_ASSERT)
+	mkdir -p $(BENCH_ASSERT)
+	cp -r $(BENCH_ASSERT_RTL) $(BENCH_ASSERT)/rtl
+	$(call mul16_bench,$(BENCH_ASSERT),$(BENCH_ASSERT_TB)/pdu_tb.sv)
+	for args in +test=longops +test=workload +test=overlap; do \
+		log=$(BENCH_ASSERT)/$${args#+test=}.log; \
+		$(BENCH_ASSERT)/obj/bench $$args +period_ns=1.0667 > $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log && ! grep -qE '^BENCH FAIL|%Error' $$log; then \
+			echo "PASS $$args"; \
+		else \
+			echo "FAIL $$args: $$(grep -m 1 -E '^BENCH FAIL|%Error' $$log)"; \
+		fi; \
+	done > $(BENCH_ASSERT)/verdicts.txt
+	cat $(BENCH_ASSERT)/verdicts.txt
+	test "$$(grep -c '^PASS' $(BENCH_ASSERT)/verdicts.txt)" -eq 3
+
+# the same check must stop on release 1.0 with the multiplier's write-back request one edge early
+.PHONY: bench-assertions-bad
+bench-assertions-bad:
+	$(call mul16_source,$(OWN_CHECKS)/bench_assertions_bad,$(MUL16_CASES)/early_request.patch)
+	! $(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(OWN_CHECKS)/bench_assertions_bad/rtl \
+		FINAL_PREFIX=bad- > $(OWN_CHECKS)/bench_assertions_bad/check.log 2>&1
+	grep '^FAIL' $(OWN_CHECKS)/bench_assertions_bad/check.log
+	grep -q '^FAIL +test=longops: .*held multiplier result taken before its final add' \
+		$(OWN_CHECKS)/bench_assertions_bad/check.log
+
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
 # layout. an own check that fails is open when signoff/pending lists its key,
 # and fails the target otherwise.
-FINAL_CHECKS = scan-shift-sim four-state-sim check-layout clock-arrival
+FINAL_CHECKS = scan-shift-sim four-state-sim check-layout clock-arrival bench-assertions
 FINAL_RESULTS ?= $(RESULTS)
 FINAL_PREFIX ?=
 SIGNOFF_FLAGS ?=
@@ -590,7 +624,8 @@ revb-signoff: revb
 	signoff run signoff/pdu_revb.toml -j 8 $(SIGNOFF_FLAGS) > build/signoff_revb_run.log 2>&1; verdict=$$?; \
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_revb_run.log; \
 		$(MAKE) --no-print-directory final-checks FINAL_RESULTS=$(REVB_RESULTS) FINAL_PREFIX=revb- \
-			FOUR_STATE_RTL=$(REVB)/rtl FINAL_CHECKS="$(FINAL_CHECKS) compare-gds"; checks=$$?; \
+			FOUR_STATE_RTL=$(REVB)/rtl BENCH_ASSERT_RTL=$(REVB)/rtl BENCH_ASSERT_TB=$(REVB)/tb \
+			FINAL_CHECKS="$(FINAL_CHECKS) compare-gds"; checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
 final-checks:

@@ -133,8 +133,9 @@ Open:
 - `scripts/unit_map.py` fails when a unit gets no placed cell or more than 1% of the logic cells match no unit. That
   was seen on the floorplan database and on a copy with the shifter's cells renamed, which is not kept as a case.
 - The bench's assertions on the multiplier's held result and the divider's write-back wait are bound to internal
-  signals, so they run in an extra bench under the coverage and mutant checks only. Those checks don't count an
-  extra bench at a release, and gate-level simulation runs without it.
+  signals, so `signoff` runs them in an extra bench under the coverage and mutant checks only, which don't count an
+  extra bench at a release. `make bench-assertions` stands in as an own check of `make signoff` for both revisions
+  (RTL only, since gate-level netlists lack the signals).
 - The bench's model of the transfer rules follows the long-operation, overlap and random runs and revision B's
   millicode run, but not the other runs or the edges from a core reset until no long operation is outstanding. Four
   of its new failure messages were never the first failure on a bad input (`runs/r16_bench_occupancy.rst`).
@@ -180,6 +181,7 @@ clean clone of commit 15bf159 with nothing else running, CI passed its 15 steps 
 | `make check-layout`, `make clock-arrival` | utilization, keep-out, SLVT share, spares, and the clock at port registers and macros, on the final layout |
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
+| `make bench-assertions` | the bench with its bound assertions, on the runs of the extra bench and the overlap run |
 | `make bench-mul16` | the bench on a 16-edge scratch model (`tests/cases/mul16/model.patch` on a copy of the RTL) |
 | `make bench-mul16-release10` | release 1.0's bench on release 1.0 and on the scratch model, which it must fail in its early-completion sweep alone (needs commit 1a7a56b in the clone) |
 | `make image` | the layout picture of `IMAGE_ODB`, by default the final database (`doc/pdu_layout.png` was made by it) |
