@@ -37,6 +37,34 @@ section Transfers. A model of those transfer rules runs beside the design in the
 runs and in revision B's millicode run, and stops on any completion edge that differs. Assertions bound to the
 multiplier and the sequencer run in an extra bench under the coverage and mutant checks.
 
+Every place of release 1.0's bench that rests on a unit's occupancy or latency was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Assumption
+     - Now
+   * - ``early_case``, sweep 1
+     - multiplies placed 19 or 38 edges ahead of the divide's write-back
+     - one or two measured multiplier occupancies, and the new variant
+   * - ``early_case``, sweep 0
+     - 64 or 128 edges, the divider's occupancy, less 18, the multiply's write-back latency
+     - one or two measured divider occupancies, less ``MUL_DUE`` - 7
+   * - queue fill in ``run_longops``
+     - acceptances counted over ``mul_latency - 6`` = 19 edges of a 12-edge stream
+     - counted over the measured occupancy, on a stream of that length plus 4, bound of 3 kept
+   * - ``pend_due``, ``pend_exact``
+     - a unit counts as busy while any operation of its kind is outstanding, so no due edge is checked then
+     - unchanged, safe at any occupancy up to the latency; the transfer rules check those completions
+   * - ``multiply_after_queued_divide``, ``directed_store_bypass``, ``directed_queued_source``, revision B's divide
+       spacing
+     - divider figures and lone latencies only
+     - unchanged
+   * - lone latencies (25 and 70), ``check_ready``, the workload's ``mul_cycles``
+     - none on the occupancy
+     - unchanged; the figure is printed and bounded by the sign-off limits
+
 The scratch model is ``tests/cases/mul16/model.patch`` on a copy of the RTL. It wraps two release 1.0 multipliers
 that take starts in turn, returns the held result of the one that holds it, and moves only the sequencer's start
 rules to a 16-edge count, so the write-back request stays at *e* + 13 and a lone multiply completes at *t* + 25. It
