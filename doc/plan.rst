@@ -1029,6 +1029,10 @@ cluster would give 151 um\ :sup:`2`, so every cluster holds six sets (5.16 um\ :
 all. Spare inputs are tied, their outputs float, and their flops are left free for the clock tree. One cluster is
 placed within 10 um of the adder's E3 sign select.
 
+``flow/spares.tcl`` adds a cluster beside the sign select and one for each cell that is still farther than the reach
+from every cluster. Release 1.0's layout (run r15, ``make check-layout``) holds 38 clusters with 259.3 um\ :sup:`2`
+of spare cells, 3.41% of the standard-cell area, and its farthest cell is 27.4 um from a cluster.
+
 Placement as built
 ~~~~~~~~~~~~~~~~~~
 
