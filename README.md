@@ -161,7 +161,7 @@ scan shift simulation and their bad cases. Beside the flow it also runs the mode
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
 revision B's vectors, and the bench on the 16-edge scratch model with the bad cases of the bench's new checks. It
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
-clean clone of commit 15bf159 with nothing else running, CI passed its 15 steps in 15.6 minutes.
+clean clone of commit ab5c13b with nothing else running, CI passed its 15 steps in 15.8 minutes.
 
 | Target | What it does |
 |---|---|
