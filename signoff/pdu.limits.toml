@@ -83,9 +83,11 @@ min = 1000
 figure = "bench_add_latency_cycles"
 max = 7
 
+# back-to-back multiplies start 16 cycles apart, the hold of a full multiply at
+# MUL_DIGITS = 2 (32 would apply only at MUL_DIGITS = 1)
 [[goal]]
 figure = "bench_mul_cycles"
-max = 32
+max = 16
 
 [[goal]]
 figure = "bench_div_cycles"
