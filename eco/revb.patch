@@ -33,7 +33,7 @@ diff -ru a/rtl/pdu.sv b/rtl/pdu.sv
    logic active;
    logic read_a_enable;
    logic [6:0] read_a_address;
-@@ -120,6 +121,7 @@
+@@ -121,6 +122,7 @@
      .clk(clk),
      .rst(rst),
      .hold_issue(hold_issue),
@@ -41,7 +41,7 @@ diff -ru a/rtl/pdu.sv b/rtl/pdu.sv
      .issue_valid(issue_valid),
      .issue_ready(issue_ready),
      .issue_opcode(issue_opcode),
-@@ -378,7 +380,8 @@
+@@ -379,7 +381,8 @@
      .csr_rdata(csr_rdata),
      .write_conflict(write_conflict),
      .idle(idle),
@@ -112,7 +112,7 @@ diff -ru a/rtl/pdu_csr.sv b/rtl/pdu_csr.sv
 diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
 --- a/rtl/pdu_issue.sv
 +++ b/rtl/pdu_issue.sv
-@@ -7,6 +7,7 @@
+@@ -8,6 +8,7 @@
    input  logic clk,
    input  logic rst,
    input  logic hold_issue,
@@ -120,7 +120,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
  
    input  logic issue_valid,
    output logic issue_ready,
-@@ -541,7 +542,7 @@
+@@ -554,7 +555,7 @@
  
    assign data_exception = (r2_reads_a && invalid_a) || (r2_reads_b && invalid_b) || (r2_reads_c && invalid_c);
    assign mul_start = r2_valid && r2_mul && !data_exception;
@@ -129,7 +129,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
    assign mul_high = r2_alternate;
    assign div_remainder = r2_alternate;
    assign short_complete = r2_valid && !r2_store && !mul_start && !div_start;
-@@ -551,6 +552,8 @@
+@@ -564,6 +565,8 @@
        short_status = ST_OPERATION;
      end else if (data_exception) begin
        short_status = ST_DATA;

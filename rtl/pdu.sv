@@ -115,6 +115,7 @@ module pdu #(
 
   pdu_issue #(
     .MULTIPLY_LATENCY(pdu_pkg::mul_latency(MUL_DIGITS)),
+    .MULTIPLY_OCCUPANCY(pdu_pkg::mul_occupancy(MUL_DIGITS)),
     .DIVIDE_LATENCY(pdu_pkg::DIV_LATENCY)
   ) u_issue (
     .clk(clk),

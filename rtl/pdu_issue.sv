@@ -1,7 +1,8 @@
 module pdu_issue
   import pdu_pkg::*;
 #(
-  parameter int MULTIPLY_LATENCY = 18,
+  parameter int MULTIPLY_LATENCY = 19,
+  parameter int MULTIPLY_OCCUPANCY = 16,
   parameter int DIVIDE_LATENCY = 64
 ) (
   input  logic clk,
@@ -144,6 +145,7 @@ module pdu_issue
 
   // sequencer state
   logic [COUNT_BITS-1:0] mul_busy;
+  logic [COUNT_BITS-1:0] mul_start_wait;
   logic [COUNT_BITS-1:0] div_busy;
   logic mul_wb_pending;
   logic div_wb_pending;
@@ -258,16 +260,19 @@ module pdu_issue
   // captured at edge x + 2, because issue_ready for that slot is loaded at x + 1
   //
   //   state               meaning
-  //   mul_busy, div_busy  edges until the unit may sample its next start
+  //   mul_start_wait      edges until the multiplier may sample its next start
+  //   mul_busy            edges until the multiplier holds its result
+  //   div_busy            both of the above, for the divider
   //   *_committed         a start of the unit planned or in the I, R1 or R2 stage
   //   *_wb_pending        started and not yet given a write-back slot
   //   queue               accepted long operations waiting, oldest in entry 0
   //
   //   decision            taken when
-  //   own-slot start      unit not committed, busy <= 3, none of its kind queued
+  //   own-slot start      unit not committed, start wait <= 3, none of its kind queued
   //   write-back slot     pending and busy <= 6, multiplier first
-  //   queued start        oldest entry whose unit is not committed and has busy <= 5,
-  //                       no write-back and no queued start planned for slot x + 1
+  //   queued start        oldest entry whose unit is not committed and has start
+  //                       wait <= 5, no write-back and no queued start planned for
+  //                       slot x + 1
   //   issue_ready low     write-back or queued start planned, hold_issue, or the
   //                       queue after edge x + 1 lacks an entry for each operation
   //                       that edges x + 1 and x + 2 can still accept
@@ -306,7 +311,7 @@ module pdu_issue
   always_comb begin
     own_start = 1'b0;
     if (accepted && port_mul) begin
-      own_start = !mul_committed && mul_busy <= COUNT_BITS'(3) && !queued_mul;
+      own_start = !mul_committed && mul_start_wait <= COUNT_BITS'(3) && !queued_mul;
     end
     if (accepted && port_div) begin
       own_start = !div_committed && div_busy <= COUNT_BITS'(3) && !queued_div;
@@ -320,7 +325,7 @@ module pdu_issue
   assign grant_mul = request_mul;
   assign grant_div = request_div && !request_mul;
 
-  assign mul_free_later = !mul_committed && mul_busy <= COUNT_BITS'(5);
+  assign mul_free_later = !mul_committed && mul_start_wait <= COUNT_BITS'(5);
   assign div_free_later = !div_committed && div_busy <= COUNT_BITS'(5);
   assign candidate = queue_valid & ((queue_divide & {QUEUE_DEPTH{div_free_later}}) | (~queue_divide & {QUEUE_DEPTH{mul_free_later}}));
   assign inject_now = !plan_inject && !request_mul && !request_div && candidate != '0;
@@ -413,16 +418,22 @@ module pdu_issue
   end
 
   // unit countdowns and write-back requests
+  // the multiplier takes its next start three edges before it holds its result, so its two counts differ
   always_ff @(posedge clk) begin
     if (rst) begin
       mul_busy <= '0;
+      mul_start_wait <= '0;
       mul_wb_pending <= 1'b0;
     end else if (mul_start) begin
       mul_busy <= COUNT_BITS'(MULTIPLY_LATENCY);
+      mul_start_wait <= COUNT_BITS'(MULTIPLY_OCCUPANCY);
       mul_wb_pending <= 1'b1;
     end else begin
       if (mul_busy != '0) begin
         mul_busy <= mul_busy - 1'b1;
+      end
+      if (mul_start_wait != '0) begin
+        mul_start_wait <= mul_start_wait - 1'b1;
       end
       if (grant_mul) begin
         mul_wb_pending <= 1'b0;
@@ -447,6 +458,8 @@ module pdu_issue
     end
   end
 
+  // a multiply that starts while the previous one waits for its result loads these at e + 16 at the
+  // earliest, the edge at which the previous one's write-back slot takes them into R1
   always_ff @(posedge clk) begin
     if (mul_start) begin
       mul_dest <= r2_dest;

@@ -15,36 +15,39 @@ module pdu_multiplier #(
 );
 
   localparam int DIGITS = pdu_pkg::DIGITS;
-  localparam int STEPS = (DIGITS + MUL_DIGITS - 1) / MUL_DIGITS;
-  localparam int LATENCY = pdu_pkg::mul_latency(MUL_DIGITS);
+  localparam int STEPS = pdu_pkg::mul_occupancy(MUL_DIGITS);
   localparam int MULTIPLE_DIGITS = DIGITS + 1;
   localparam int SUM_DIGITS = DIGITS + MUL_DIGITS;
   localparam int CARRY_BITS = (MUL_DIGITS > 1) ? 2 : 1;
   localparam int HIGH_DIGITS = DIGITS + 1 - MUL_DIGITS;
   localparam int LOW_DIGITS = (STEPS - 1) * MUL_DIGITS;
-  localparam int PHASE_BITS = $clog2(LATENCY);
+  localparam int PHASE_BITS = $clog2(STEPS + 1);
 
   // sequence control
-  // each enable leaves its own flop, decoded one phase ahead, because it drives a whole register bank
+  // each enable leaves its own flop, decoded one phase ahead, because it drives a whole register bank.
+  // the phase counter runs the front of a multiply only and restarts one edge after a start, so that
+  // the previous multiply can finish its tail from the chain behind last_partial
   logic busy;
   logic [PHASE_BITS-1:0] phase;
   logic busy_next;
   logic [PHASE_BITS-1:0] phase_next;
-  logic load_multiples;
+  logic load_operands;
   logic load_partial;
-  logic clear_sum;
+  logic last_partial;
+  logic first_sum;
   logic load_sum;
   logic load_low;
+  logic last_sum;
   logic finish;
 
   always_comb begin
     busy_next = busy;
     phase_next = phase;
-    if (start) begin
+    if (load_operands) begin
       busy_next = 1'b1;
-      phase_next = '0;
+      phase_next = PHASE_BITS'(1);
     end else if (busy) begin
-      busy_next = !finish;
+      busy_next = phase != PHASE_BITS'(STEPS);
       phase_next = phase + 1'b1;
     end
   end
@@ -53,21 +56,25 @@ module pdu_multiplier #(
     if (rst) begin
       busy <= 1'b0;
       phase <= '0;
-      load_multiples <= 1'b0;
+      load_operands <= 1'b0;
       load_partial <= 1'b0;
-      clear_sum <= 1'b0;
+      last_partial <= 1'b0;
+      first_sum <= 1'b0;
       load_sum <= 1'b0;
       load_low <= 1'b0;
+      last_sum <= 1'b0;
       finish <= 1'b0;
     end else begin
       busy <= busy_next;
       phase <= phase_next;
-      load_multiples <= start;
-      load_partial <= busy_next && (phase_next >= PHASE_BITS'(1)) && (phase_next <= PHASE_BITS'(STEPS));
-      clear_sum <= busy_next && (phase_next == PHASE_BITS'(1));
-      load_sum <= busy_next && (phase_next >= PHASE_BITS'(2)) && (phase_next <= PHASE_BITS'(STEPS + 1));
-      load_low <= busy_next && (phase_next >= PHASE_BITS'(3)) && (phase_next <= PHASE_BITS'(STEPS + 1));
-      finish <= busy_next && (phase_next == PHASE_BITS'(LATENCY - 1));
+      load_operands <= start;
+      load_partial <= busy_next;
+      last_partial <= busy_next && (phase_next == PHASE_BITS'(STEPS));
+      first_sum <= busy_next && (phase_next == PHASE_BITS'(2));
+      load_sum <= (busy_next && (phase_next >= PHASE_BITS'(2))) || last_partial;
+      load_low <= (busy_next && (phase_next >= PHASE_BITS'(3))) || last_partial;
+      last_sum <= last_partial;
+      finish <= last_sum;
     end
   end
 
@@ -81,7 +88,25 @@ module pdu_multiplier #(
     end
   end
 
-  // operands
+  // staging registers
+  // a start loads only these, because the previous multiply reads the working registers for one more edge
+  logic [4*DIGITS-1:0] staged_multiplicand;
+  logic [4*DIGITS-1:0] staged_multiplier;
+  logic staged_high;
+  logic staged_sign_a_minus;
+  logic staged_sign_b_minus;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      staged_multiplicand <= in_a[127:4];
+      staged_multiplier <= in_b[127:4];
+      staged_high <= in_high;
+      staged_sign_a_minus <= pdu_pkg::sign_is_minus(in_a[3:0]);
+      staged_sign_b_minus <= pdu_pkg::sign_is_minus(in_b[3:0]);
+    end
+  end
+
+  // working operands
   logic [4*DIGITS-1:0] multiplicand;
   logic [4*(STEPS-1)*MUL_DIGITS-1:0] multiplier;
   logic [9*MUL_DIGITS-1:0] pick;
@@ -92,26 +117,27 @@ module pdu_multiplier #(
   logic sign_b_minus;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      multiplicand <= in_a[127:4];
-      high <= in_high;
-      sign_a_minus <= pdu_pkg::sign_is_minus(in_a[3:0]);
-      sign_b_minus <= pdu_pkg::sign_is_minus(in_b[3:0]);
+    if (load_operands) begin
+      multiplicand <= staged_multiplicand;
+      high <= staged_high;
+      sign_a_minus <= staged_sign_a_minus;
+      sign_b_minus <= staged_sign_b_minus;
     end
   end
 
   // multiplier digits held decoded, one select line per nonzero digit value
-  assign padded_b = (4*STEPS*MUL_DIGITS)'(in_b[127:4]);
+  assign padded_b = (4*STEPS*MUL_DIGITS)'(staged_multiplier);
 
   for (genvar j = 0; j < MUL_DIGITS; j++) begin : g_decode
     logic [3:0] digit;
 
-    assign digit = start ? padded_b[4*j +: 4] : multiplier[4*j +: 4];
+    assign digit = load_operands ? padded_b[4*j +: 4] : multiplier[4*j +: 4];
     assign pick_next[9*j +: 9] = (digit == 4'd0) ? 9'd0 : 9'd1 << (digit - 4'd1);
   end
 
+  // the load wins over the last shift of the previous multiply, which nothing reads
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (load_operands) begin
       multiplier <= padded_b[4*STEPS*MUL_DIGITS-1:4*MUL_DIGITS];
       pick <= pick_next;
     end else if (load_partial) begin
@@ -128,18 +154,20 @@ module pdu_multiplier #(
   logic [4*MULTIPLE_DIGITS-1:0] times_three;
   logic [4*MULTIPLE_DIGITS-1:0] times_seven;
   logic [4*MULTIPLE_DIGITS-1:0] times_nine;
+  logic [4*MULTIPLE_DIGITS-1:0] staged_once;
 
   assign once = {4'd0, multiplicand};
+  assign staged_once = {4'd0, staged_multiplicand};
 
   pdu_mul_multiples #(.DIGITS(MULTIPLE_DIGITS)) u_multiples (
-    .once(once),
+    .once(staged_once),
     .times_three(next_three),
     .times_seven(next_seven),
     .times_nine(next_nine)
   );
 
   always_ff @(posedge clk) begin
-    if (load_multiples) begin
+    if (load_operands) begin
       times_three <= next_three;
       times_seven <= next_seven;
       times_nine <= next_nine;
@@ -193,10 +221,18 @@ module pdu_multiplier #(
     .next_carry(next_carry)
   );
 
+  // the first accumulate takes the partial product alone, in place of a clear, because the previous
+  // multiply makes its last accumulate at the edge where a clear would fall
+  logic [CARRY_BITS*SUM_DIGITS-1:0] first_carry;
+
+  for (genvar i = 0; i < SUM_DIGITS; i++) begin : g_first_carry
+    assign first_carry[CARRY_BITS*i +: CARRY_BITS] = CARRY_BITS'(partial_carry[i]);
+  end
+
   always_ff @(posedge clk) begin
-    if (clear_sum) begin
-      sum <= '0;
-      carry <= '0;
+    if (first_sum) begin
+      sum <= partial;
+      carry <= first_carry;
     end else if (load_sum) begin
       sum <= next_sum;
       carry <= next_carry;
@@ -220,7 +256,7 @@ module pdu_multiplier #(
   // one digit a cycle never carries out, because the accumulator carry into its lowest digit is always zero
   if (MUL_DIGITS > 1) begin : g_low_carry
     always_ff @(posedge clk) begin
-      if (clear_sum) begin
+      if (first_sum) begin
         low_carry <= 1'b0;
       end else if (load_low) begin
         low_carry <= low_carry_next;
@@ -236,10 +272,21 @@ module pdu_multiplier #(
     end
   end
 
-  // final add, flags and held result
+  // final add, with its own copy of the flags, which the next multiply replaces before this one ends
+  logic final_high;
+  logic final_sign_a_minus;
+  logic final_sign_b_minus;
   logic [127:0] result;
   logic [1:0] cc;
   logic [2:0] status;
+
+  always_ff @(posedge clk) begin
+    if (last_partial) begin
+      final_high <= high;
+      final_sign_a_minus <= sign_a_minus;
+      final_sign_b_minus <= sign_b_minus;
+    end
+  end
 
   pdu_mul_finish #(.MUL_DIGITS(MUL_DIGITS), .CARRY_BITS(CARRY_BITS)) u_finish (
     .high_sum(sum[4*MUL_DIGITS +: 4*HIGH_DIGITS]),
@@ -247,9 +294,9 @@ module pdu_multiplier #(
     .carry_in(low_carry_next),
     .middle_digits(low_next),
     .low_digits(low_digits),
-    .high(high),
-    .sign_a_minus(sign_a_minus),
-    .sign_b_minus(sign_b_minus),
+    .high(final_high),
+    .sign_a_minus(final_sign_a_minus),
+    .sign_b_minus(final_sign_b_minus),
     .result(result),
     .cc(cc),
     .status(status)

@@ -41,6 +41,11 @@ package pdu_pkg;
     return (DIGITS + mul_digits - 1) / mul_digits + 3;
   endfunction
 
+  // edges from the edge that samples start to the first edge that can sample the next
+  function automatic int mul_occupancy(input int mul_digits);
+    return (DIGITS + mul_digits - 1) / mul_digits;
+  endfunction
+
   localparam int DIV_LATENCY = 64;
 
   function automatic logic sign_is_minus(input logic [3:0] sign);
