@@ -35,8 +35,7 @@ module pdu_multiplier #(
   logic load_partial;
   logic last_partial;
   logic first_sum;
-  logic load_sum;
-  logic load_low;
+  logic accumulate;
   logic last_sum;
   logic finish;
 
@@ -60,8 +59,7 @@ module pdu_multiplier #(
       load_partial <= 1'b0;
       last_partial <= 1'b0;
       first_sum <= 1'b0;
-      load_sum <= 1'b0;
-      load_low <= 1'b0;
+      accumulate <= 1'b0;
       last_sum <= 1'b0;
       finish <= 1'b0;
     end else begin
@@ -71,8 +69,7 @@ module pdu_multiplier #(
       load_partial <= busy_next;
       last_partial <= busy_next && (phase_next == PHASE_BITS'(STEPS));
       first_sum <= busy_next && (phase_next == PHASE_BITS'(2));
-      load_sum <= (busy_next && (phase_next >= PHASE_BITS'(2))) || last_partial;
-      load_low <= (busy_next && (phase_next >= PHASE_BITS'(3))) || last_partial;
+      accumulate <= (busy_next && (phase_next >= PHASE_BITS'(3))) || last_partial;
       last_sum <= last_partial;
       finish <= last_sum;
     end
@@ -222,21 +219,23 @@ module pdu_multiplier #(
   );
 
   // the first accumulate takes the partial product alone, in place of a clear, because the previous
-  // multiply makes its last accumulate at the edge where a clear would fall
+  // multiply makes its last accumulate at the edge where a clear would fall. The selects are one-hot
+  // flops, written as an and-or so that the loop from next_sum passes one gate at the register input,
+  // as it did through the clear.
   logic [CARRY_BITS*SUM_DIGITS-1:0] first_carry;
+  logic sum_hold;
 
   for (genvar i = 0; i < SUM_DIGITS; i++) begin : g_first_carry
     assign first_carry[CARRY_BITS*i +: CARRY_BITS] = CARRY_BITS'(partial_carry[i]);
   end
 
+  assign sum_hold = !(first_sum || accumulate);
+
   always_ff @(posedge clk) begin
-    if (first_sum) begin
-      sum <= partial;
-      carry <= first_carry;
-    end else if (load_sum) begin
-      sum <= next_sum;
-      carry <= next_carry;
-    end
+    sum <= ({4*SUM_DIGITS{accumulate}} & next_sum) | ({4*SUM_DIGITS{first_sum}} & partial) |
+           ({4*SUM_DIGITS{sum_hold}} & sum);
+    carry <= ({CARRY_BITS*SUM_DIGITS{accumulate}} & next_carry) | ({CARRY_BITS*SUM_DIGITS{first_sum}} & first_carry) |
+             ({CARRY_BITS*SUM_DIGITS{sum_hold}} & carry);
   end
 
   // low product digits leave the accumulator as it shifts
@@ -258,7 +257,7 @@ module pdu_multiplier #(
     always_ff @(posedge clk) begin
       if (first_sum) begin
         low_carry <= 1'b0;
-      end else if (load_low) begin
+      end else if (accumulate) begin
         low_carry <= low_carry_next;
       end
     end
@@ -267,7 +266,7 @@ module pdu_multiplier #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_low) begin
+    if (accumulate) begin
       low_digits <= {low_next, low_digits[4*LOW_DIGITS-1:4*MUL_DIGITS]};
     end
   end
