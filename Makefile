@@ -606,9 +606,12 @@ signoff:
 		test $$reva -eq 0 -a $$revb -eq 0
 
 # the release run: both sign-offs under the release bars, where no item may
-# stay open, then both revisions' views timed alone against those sign-offs
+# stay open, then both revisions' views timed alone against those sign-offs.
+# a release whose figures moved records them: make release RELEASE_FLAGS='--release --record'
+RELEASE_FLAGS ?= --release
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='$(RELEASE_FLAGS)'
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory revb-views revb-views-check
 
@@ -645,5 +648,12 @@ final-checks:
 
 # relative routing demand of a global route of the placed design
 # (doc/pdu_congestion.png was made by it)
+# worst setup slack of the multiplier's register groups at SS, with wires estimated from placement
+MUL_PATHS_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: mul-paths
+mul-paths: $(MUL_PATHS_ODB)
+	PATHS_ODB=$(MUL_PATHS_ODB) openroad -exit scripts/mul_paths.tcl 2>&1 | grep -v '^\['
+
 congestion-map: $(RESULTS)/3_place.odb
 	openroad -python -exit -threads 8 scripts/congestion_map.py --odb $(RESULTS)/3_place.odb --png build/pdu_congestion.png
