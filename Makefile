@@ -417,11 +417,10 @@ bench-vectors-bad: $(REVB)/design.json
 	grep -q "^BENCH FAIL: vector $$(sed -E 's/^vector ([0-9]+):.*/\1/' $(VECTORS_BAD)/flip.log) opcode" $(VECTORS_BAD)/run.log
 	! grep -q '^BENCH PASS' $(VECTORS_BAD)/run.log
 
-# release 1.1 scratch model
-# tests/cases/mul16/model.patch turns a copy of the RTL into a pdu whose multiplier takes a start every 16
-# edges, and the other patches there break that model or release 1.0 in one place each. A failing bench run
-# exits with status 0, so its log decides.
-MUL16 = $(OWN_CHECKS)/mul16
+# bench copies of release 1.1
+# each patch in tests/cases/mul16 breaks a copy of the RTL in one place. A failing bench run exits with status 0,
+# so its log decides.
+BENCH_COPIES = $(OWN_CHECKS)/bench_copies
 MUL16_CASES = tests/cases/mul16
 RELEASE_10 = 1a7a56b
 
@@ -429,27 +428,27 @@ RELEASE_10 = 1a7a56b
 BENCH_CHECKS ?= $$(python3 -c "import tomllib; print(' '.join(f for bench in tomllib.load(open('signoff/pdu.toml', 'rb')).get('extra_bench', []) for f in bench['files'] if f.startswith('tb/') and f != 'tb/pdu_tb.sv'))")
 BENCH_PLUSARGS = python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))"
 
-.PHONY: bench-mul16 bench-mul16-release10 bench-stale-flags-bad bench-stale-picks-bad bench-early-writeback-bad \
+.PHONY: bench-release10 bench-mul-digits-1 bench-stale-flags-bad bench-stale-picks-bad bench-early-writeback-bad \
 	bench-divider-wait-bad bench-stream-bad bench-queued-commit-bad bench-millicode-bad
 
 # a copy of the RTL in $(1)/rtl with the patches $(2) applied in order
-define mul16_source
+define rtl_copy
 	rm -rf $(1)
 	mkdir -p $(1)
 	cp -r $(RTL_DIR) $(1)/rtl
 	for patch in $(2); do patch -d $(1) -p1 --no-backup-if-mismatch < $$patch > /dev/null || exit 1; done
 endef
 
-# the bench $(2) on the copy in $(1)
-define mul16_bench
+# the bench $(2) and the extra files $(3) on the copy in $(1)
+define copy_bench
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pdu_tb -j 4 \
 		--Mdir $(1)/obj -o bench $(1)/rtl/pdu_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/pdu_pkg\.sv$$') \
-		sim/fakeregfile_128x64.sv $(2) $(BENCH_CHECKS) > $(1)/build.log
+		sim/fakeregfile_128x64.sv $(2) $(3) > $(1)/build.log
 endef
 
 # every plusargs entry of design.json on the bench in $(1), with a verdict line each in $(1)/verdicts.txt
-define mul16_runs
+define copy_runs
 	$(BENCH_PLUSARGS) > $(1)/plusargs.txt
 	test -s $(1)/plusargs.txt
 	while read -r args; do \
@@ -464,36 +463,35 @@ define mul16_runs
 	cat $(1)/verdicts.txt
 endef
 
-bench-mul16:
-	$(call mul16_source,$(MUL16)/model,$(MUL16_CASES)/model.patch)
-	$(call mul16_bench,$(MUL16)/model,tb/pdu_tb.sv)
-	$(call mul16_runs,$(MUL16)/model)
-	grep '^FIGURE' $(MUL16)/model/test_workload.log
-	grep -E '^long (latencies|occupancies)|offsets reached|^overlapping multiplies|^queued multiplies|^worked case|transfer rules give' \
-		$(MUL16)/model/test_longops.log
-	! grep -q '^FAIL' $(MUL16)/model/verdicts.txt
-
-# release 1.0's bench places the multiplies of sweep 1 of its early-completion case for a 19-edge occupancy,
-# so it must pass release 1.0 and fail the model there and nowhere else
-bench-mul16-release10:
-	mkdir -p $(MUL16)
-	git show $(RELEASE_10):tb/pdu_tb.sv > $(MUL16)/release10_tb.sv
-	$(call mul16_source,$(MUL16)/release10_on_release10,)
-	$(call mul16_bench,$(MUL16)/release10_on_release10,$(MUL16)/release10_tb.sv)
-	$(call mul16_runs,$(MUL16)/release10_on_release10)
-	$(call mul16_source,$(MUL16)/release10_on_model,$(MUL16_CASES)/model.patch)
-	$(call mul16_bench,$(MUL16)/release10_on_model,$(MUL16)/release10_tb.sv)
-	$(call mul16_runs,$(MUL16)/release10_on_model)
-	grep 'offsets reached' $(MUL16)/release10_on_release10/test_longops.log
-	grep -E 'offsets reached|^BENCH FAIL' $(MUL16)/release10_on_model/test_longops.log
-	! grep -q '^FAIL' $(MUL16)/release10_on_release10/verdicts.txt
-	test "$$(grep -c '^FAIL' $(MUL16)/release10_on_model/verdicts.txt)" -eq 1
+# release 1.0's bench places the multiplies of sweep 1 of its early-completion case for a 19-edge occupancy, so
+# on release 1.1 it must fail the long-operation run there and pass every other run
+bench-release10:
+	mkdir -p $(BENCH_COPIES)
+	git show $(RELEASE_10):tb/pdu_tb.sv > $(BENCH_COPIES)/release10_tb.sv
+	$(call rtl_copy,$(BENCH_COPIES)/release10,)
+	$(call copy_bench,$(BENCH_COPIES)/release10,$(BENCH_COPIES)/release10_tb.sv)
+	$(call copy_runs,$(BENCH_COPIES)/release10)
+	grep -E '^long latencies|offsets reached|^BENCH FAIL' $(BENCH_COPIES)/release10/test_longops.log
+	test "$$(grep -c '^FAIL' $(BENCH_COPIES)/release10/verdicts.txt)" -eq 1
 	grep -qE '^FAIL \+test=longops: BENCH FAIL: no queued early completion started -?[0-9]+ edges from the DIV write-back' \
-		$(MUL16)/release10_on_model/verdicts.txt
+		$(BENCH_COPIES)/release10/verdicts.txt
+
+# the locked bench on release 1.1 with one multiplier digit a cycle, where the specification gives a latency of 34
+# edges and an occupancy of 31. Every run that multiplies stops on the bench's fixed due edge of a lone MUL, 25
+# edges after issue, so this target fails.
+bench-mul-digits-1:
+	$(call rtl_copy,$(BENCH_COPIES)/mul_digits_1,)
+	sed -i 's/parameter int MUL_DIGITS = 2/parameter int MUL_DIGITS = 1/' $(BENCH_COPIES)/mul_digits_1/rtl/pdu.sv
+	grep -q 'parameter int MUL_DIGITS = 1' $(BENCH_COPIES)/mul_digits_1/rtl/pdu.sv
+	$(call copy_bench,$(BENCH_COPIES)/mul_digits_1,tb/pdu_tb.sv,$(BENCH_CHECKS))
+	$(call copy_runs,$(BENCH_COPIES)/mul_digits_1)
+	-grep '^FIGURE' $(BENCH_COPIES)/mul_digits_1/test_*.log
+	-grep -E '^long (latencies|occupancies)' $(BENCH_COPIES)/mul_digits_1/test_longops.log
+	! grep -q '^FAIL' $(BENCH_COPIES)/mul_digits_1/verdicts.txt
 
 # one run of a bad case: $(1) the folder of its bench, $(2) the plusargs, $(3) the log, $(4) an extended regular
 # expression that the first failure in the log must match
-define mul16_bad_run
+define bad_run
 	-$(1)/obj/bench $(2) +period_ns=1.0667 > $(3) 2>&1
 	grep -E '^BENCH|%Error' $(3)
 	! grep -q '^BENCH PASS' $(3)
@@ -501,47 +499,47 @@ define mul16_bad_run
 	grep -m 1 -E '^BENCH FAIL|%Error' $(3) | grep -qE '$(4)'
 endef
 
-# one bad case: $(1) its folder, $(2) the patches, $(3) the run's plusargs, $(4) as for mul16_bad_run
-define mul16_bad
-	$(call mul16_source,$(1),$(2))
-	$(call mul16_bench,$(1),tb/pdu_tb.sv)
-	$(call mul16_bad_run,$(1),$(3),$(1)/run.log,$(4))
+# one bad case on release 1.1: $(1) its folder, $(2) its patch, $(3) the run's plusargs, $(4) as for bad_run
+define bad_case
+	$(call rtl_copy,$(1),$(2))
+	$(call copy_bench,$(1),tb/pdu_tb.sv,$(BENCH_CHECKS))
+	$(call bad_run,$(1),$(3),$(1)/run.log,$(4))
 endef
 
 OVERLAP_DATA_FAILS = ^BENCH FAIL: tag [0-9]+ opcode [23] issued at [0-9]+: got .*\(test overlap,
 TRANSFER_EDGE_FAILS = ^BENCH FAIL: long operation tag [0-9]+ opcode [23] accepted at [0-9]+ (did not complete|completed) at [0-9]+, where the transfer rules give
 DIVIDE_EDGE_FAILS = ^BENCH FAIL: long operation tag [0-9]+ opcode [45] accepted at [0-9]+ completed at [0-9]+, where the transfer rules give
-WORKED_EDGE_FAILS = ^BENCH FAIL: worked case MUL 0, MUL 1, MUL 2: tag [0-9]+ accepted at [0-9]+ (did not complete|completed) at
 
-# the final add of a multiply reads the flags of the multiply started after it
+# the final add's flag copies are loaded from the staging flags, which a multiply started 16 edges later has
+# already replaced
 bench-stale-flags-bad:
-	$(call mul16_bad,$(MUL16)/stale_flags,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_flags.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
+	$(call bad_case,$(BENCH_COPIES)/stale_flags,$(MUL16_CASES)/stale_flags.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
 
-# a multiply started 16 edges after the previous one loses its first digit pick
+# the last digit shift of a multiply wins over the load of the multiply started 16 edges after it
 bench-stale-picks-bad:
-	$(call mul16_bad,$(MUL16)/stale_picks,$(MUL16_CASES)/model.patch $(MUL16_CASES)/stale_picks.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
+	$(call bad_case,$(BENCH_COPIES)/stale_picks,$(MUL16_CASES)/stale_picks.patch,+test=overlap,$(OVERLAP_DATA_FAILS))
 
 # the result register takes the held multiplier result before its final add: the write-back request one edge
-# early on release 1.0, and one counter for starts and write-back on the model
+# early, and the write-back count loaded with the occupancy like the start count
 bench-early-writeback-bad:
-	$(call mul16_bad,$(MUL16)/early_request,$(MUL16_CASES)/early_request.patch,+test=longops,held multiplier result taken before its final add)
-	$(call mul16_bad,$(MUL16)/one_counter,$(MUL16_CASES)/model.patch $(MUL16_CASES)/one_counter.patch,+test=longops,held multiplier result taken before its final add)
+	$(call bad_case,$(BENCH_COPIES)/early_request,$(MUL16_CASES)/early_request.patch,+test=longops,held multiplier result taken before its final add)
+	$(call bad_case,$(BENCH_COPIES)/one_counter,$(MUL16_CASES)/one_counter.patch,+test=longops,held multiplier result taken before its final add)
 
 # after losing an edge to the multiplier the divider is granted one edge late
 bench-divider-wait-bad:
-	$(call mul16_bad,$(MUL16)/divider_wait,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divider_wait.patch,+test=longops,divider write-back request waited more than one edge)
+	$(call bad_case,$(BENCH_COPIES)/divider_wait,$(MUL16_CASES)/divider_wait.patch,+test=longops,divider write-back request waited more than one edge)
 
 # the divider's write-back goes first when both units ask, so a divide that the transfer rules place one edge
 # behind a multiply's write-back completes one edge early
 bench-stream-bad:
-	$(call mul16_bad,$(MUL16)/divide_first,$(MUL16_CASES)/model.patch $(MUL16_CASES)/divide_first.patch,+test=overlap,$(DIVIDE_EDGE_FAILS))
+	$(call bad_case,$(BENCH_COPIES)/divide_first,$(MUL16_CASES)/divide_first.patch,+test=overlap,$(DIVIDE_EDGE_FAILS))
 
-# a queued start of the multiplier looks for a committed start in R1 and R2 alone, so on release 1.0 the third
-# of three multiplies accepted back to back is planned while the second is in the I stage, before it has loaded
-# the counts. The worked case of the overlap run and the transfer rules in the long-operation run must each stop it.
+# a queued start of the multiplier looks for a committed start in R1 and R2 alone, so a multiply waiting behind
+# a queued one that a write-back slot moved by one edge is planned while that one is in the I stage. The transfer
+# rules must stop it in the overlap run and in the long-operation run.
 bench-queued-commit-bad:
-	$(call mul16_bad,$(MUL16)/queued_commit,$(MUL16_CASES)/queued_commit.patch,+test=overlap,$(WORKED_EDGE_FAILS))
-	$(call mul16_bad_run,$(MUL16)/queued_commit,+test=longops,$(MUL16)/queued_commit/longops.log,$(TRANSFER_EDGE_FAILS))
+	$(call bad_case,$(BENCH_COPIES)/queued_commit,$(MUL16_CASES)/queued_commit.patch,+test=overlap,$(TRANSFER_EDGE_FAILS))
+	$(call bad_run,$(BENCH_COPIES)/queued_commit,+test=longops,$(BENCH_COPIES)/queued_commit/longops.log,$(TRANSFER_EDGE_FAILS))
 
 # revision B: a divide sent to millicode ends its commitment when it enters R2, so the divide accepted one edge
 # after it starts from the queue one edge early, and the stream of millicode divides completes at 11 instead of 12
@@ -553,8 +551,8 @@ bench-millicode-bad: $(REVB)/design.json
 	mkdir -p $(MILLICODE_BAD)
 	cp -r $(REVB)/rtl $(MILLICODE_BAD)/rtl
 	patch -d $(MILLICODE_BAD) -p1 --no-backup-if-mismatch < tests/cases/millicode_bad/early_release.patch > /dev/null
-	$(call mul16_bench,$(MILLICODE_BAD),$(REVB)/tb/pdu_tb.sv)
-	$(call mul16_bad_run,$(MILLICODE_BAD),+test=millicode,$(MILLICODE_BAD)/run.log,$(MILLICODE_FAILS))
+	$(call copy_bench,$(MILLICODE_BAD),$(REVB)/tb/pdu_tb.sv,$(BENCH_CHECKS))
+	$(call bad_run,$(MILLICODE_BAD),+test=millicode,$(MILLICODE_BAD)/run.log,$(MILLICODE_FAILS))
 
 # the bound assertions run by signoff's extra bench, which a release does not count, on the runs that it names
 # and the overlap run, for either revision
@@ -567,7 +565,7 @@ bench-assertions:
 	rm -rf $(BENCH_ASSERT)
 	mkdir -p $(BENCH_ASSERT)
 	cp -r $(BENCH_ASSERT_RTL) $(BENCH_ASSERT)/rtl
-	$(call mul16_bench,$(BENCH_ASSERT),$(BENCH_ASSERT_TB)/pdu_tb.sv)
+	$(call copy_bench,$(BENCH_ASSERT),$(BENCH_ASSERT_TB)/pdu_tb.sv,$(BENCH_CHECKS))
 	for args in +test=longops +test=workload +test=overlap; do \
 		log=$(BENCH_ASSERT)/$${args#+test=}.log; \
 		$(BENCH_ASSERT)/obj/bench $$args +period_ns=1.0667 > $$log 2>&1; \
@@ -580,10 +578,10 @@ bench-assertions:
 	cat $(BENCH_ASSERT)/verdicts.txt
 	test "$$(grep -c '^PASS' $(BENCH_ASSERT)/verdicts.txt)" -eq 3
 
-# the same check must stop on release 1.0 with the multiplier's write-back request one edge early
+# the same check must stop on release 1.1 with the multiplier's write-back request one edge early
 .PHONY: bench-assertions-bad
 bench-assertions-bad:
-	$(call mul16_source,$(OWN_CHECKS)/bench_assertions_bad,$(MUL16_CASES)/early_request.patch)
+	$(call rtl_copy,$(OWN_CHECKS)/bench_assertions_bad,$(MUL16_CASES)/early_request.patch)
 	! $(MAKE) --no-print-directory bench-assertions BENCH_ASSERT_RTL=$(OWN_CHECKS)/bench_assertions_bad/rtl \
 		FINAL_PREFIX=bad- > $(OWN_CHECKS)/bench_assertions_bad/check.log 2>&1
 	grep '^FAIL' $(OWN_CHECKS)/bench_assertions_bad/check.log
