@@ -172,8 +172,8 @@ kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r1
        *e* + 17.
      - ``test=longops`` and ``test=overlap``: the MULH of +10\ :sup:`30` by +10 and the MUL of -2 by +3 at distance 1
        and at the measured occupancy, with their outcomes typed in, and 20 MUL and MULH pairs 1 to 20 edges apart
-       with opposite high-half flags and signs, against the reference model. ``tests/cases/mul16/stale_flags.patch``
-       (``make bench-stale-flags-bad``) must fail.
+       with opposite high-half flags and signs, against the reference model. The release 1.1 RTL with
+       ``tests/cases/mul16/stale_flags.patch`` (``make bench-stale-flags-bad``) must fail.
    * - 16
      - Sweep 1 of release 1.0's early-completion case places its multiplies 63 + *delta* - 19 (or - 38) edges
        after a divide, so that the early operation's start slot falls *delta* edges from the divide's write-back
@@ -183,9 +183,9 @@ kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r1
      - high
      - The bench measures each long unit's occupancy, as it measures the latency, and derives the sweep targets
        from it. The bench is revised and locked before the RTL changes.
-     - ``test=longops`` measures both occupancies and derives both sweeps from them. On release 1.0 (``make check``)
-       and on the scratch model (``make bench-mul16``) every offset from -6 to 6 but 0 is required and reached.
-       Release 1.0's bench must fail the model in that sweep alone (``make bench-mul16-release10``).
+     - ``test=longops`` measures both occupancies and derives both sweeps from them. On the release 1.1 RTL
+       (``make check``) every offset from -6 to 6 but 0 is required and reached. Release 1.0's bench must fail the
+       release 1.1 RTL in that sweep alone (``make bench-release10``, run r17).
    * - 17
      - One count for starts and write-back, loaded with 16, requests the write-back slot at *e* + 10 and blanks
        slot *e* + 12. The result register takes the held result at *e* + 17, before the final add at *e* + 19, so
@@ -197,8 +197,9 @@ kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r1
        assertions ``tb/pdu_mul_checks.sv`` and ``tb/pdu_issue_checks.sv`` (bound by ``tb/pdu_checks_bind.sv`` in the
        extra bench of ``signoff/pdu.toml``, run under coverage and mutants): every held multiplier result is taken
        after its own final add and before the next one, and a divider write-back request waits at most one edge.
-       ``mul16/early_request.patch`` and ``mul16/one_counter.patch`` (``make bench-early-writeback-bad``) and
-       ``mul16/divider_wait.patch`` (``make bench-divider-wait-bad``) must fail their assertions.
+       The release 1.1 RTL with ``mul16/early_request.patch`` or ``mul16/one_counter.patch``
+       (``make bench-early-writeback-bad``) or with ``mul16/divider_wait.patch`` (``make bench-divider-wait-bad``)
+       must fail these assertions.
    * - 18
      - At *e* + 17 the last partial product of a multiply shifts the multiplier digits and picks while the
        multiply started at *e* + 16 loads its first ones. If the shift wins, the second multiply's first partial
@@ -207,8 +208,8 @@ kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r1
      - The load has priority over the shift, which is never used.
      - ``test=longops``: four chains of 16 multiplies on random operands, the MUL and MULH pairs, and divide streams
        across the multiplier's occupancy, against the reference model and the transfer rules.
-       ``mul16/stale_picks.patch`` (``make bench-stale-picks-bad``) and ``mul16/divide_first.patch``
-       (``make bench-stream-bad``) must fail.
+       The release 1.1 RTL with ``mul16/stale_picks.patch`` (``make bench-stale-picks-bad``) or with
+       ``mul16/divide_first.patch`` (``make bench-stream-bad``) must fail.
    * - 19
      - The change was first put at under 1% of the cell area, but 250 scan flops of 0.3645 um\ :sup:`2` are
        91 um\ :sup:`2`, 1.2% of release 1.0's 7,430 um\ :sup:`2` before their enables.
@@ -241,10 +242,12 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
      - A start of a unit is planned, or taken in its own slot, only while no other start of that unit is committed
        (planned, or in the I, R1 or R2 stage), as in release 1.0's sequencer. The three multiplies start in slots 0,
        16 and 32 and complete at 25, 41 and 57.
-     - ``test=longops``: the worked case MUL 0, MUL 1, MUL 2 with its completion edges from the transfer rules (25, 44
-       and 63 on release 1.0, 25, 41 and 57 on the scratch model), and the transfer rules on every long operation of
-       ``test=longops``, ``test=overlap`` and the random runs. ``mul16/queued_commit.patch``
-       (``make bench-queued-commit-bad``) must fail.
+     - ``test=longops``: the worked case MUL 0, MUL 1, MUL 2 with its completion edges from the transfer rules (25, 41
+       and 57 on release 1.1, 25, 44 and 63 on release 1.0), and the transfer rules on every long operation of
+       ``test=longops``, ``test=overlap`` and the random runs. The release 1.1 RTL with
+       ``mul16/queued_commit.patch`` (``make bench-queued-commit-bad``) must fail on the transfer rules in
+       ``test=overlap`` and ``test=longops``. The worked case itself passes there, because the first multiply's
+       write-back request blocks planning while the second is in the I stage.
    * - 21
      - The next start after an early completion in a long operation's slot was undefined, and the interface let a
        waiting operation leave the queue only an occupancy after the other's start slot. MUL at 0, MUL with an
@@ -282,8 +285,8 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
        from its earliest one, that is not a write-back slot and does not directly follow another queued start. In
        (a) the DIV takes slot 64 and the MUL slot 67, and accepted in the other order, the MUL takes 64 and the DIV
        67. In (b) the second MUL takes slot 19.
-     - ``test=longops``: both orders of (a), completing at 70, 134, 73 and 92, and at 70, 73, 89 and 137 on the scratch
-       model (70, 73, 92 and 134 on release 1.0), and (b), with the second MUL completing at 44.
+     - ``test=longops``: both orders of (a), completing at 70, 134, 73 and 92, and at 70, 73, 89 and 137 on release
+       1.1 (70, 73, 92 and 134 on release 1.0), and (b), with the second MUL completing at 44.
    * - 24
      - Multiplier phases said that every edge from *e* + 2 on is that of release 1.0, but release 1.0 clears sum,
        carry and low carry at *e* + 2, which release 1.1 replaces at *e* + 3. The reason given for restarting the
@@ -293,14 +296,16 @@ are counted from the first acceptance, and edges in release 1.0 are given where 
        before it acts, from the value that the counter takes at that edge, so the value taken at *e* still serves
        the previous multiply's last partial product and the restart at *e* + 1 stands.
      - ``test=longops``: the overlapping-multiply checks, MUL and MULH pairs 16 to 19 edges apart against the
-       reference model, with ``make bench-mul16``.
+       reference model, on the release 1.1 RTL (``make check``).
 
 The first review also worked through, and found sound, the phase table against release 1.0's RTL, the staging
 registers for the operands, the clear's replacement at the register input (no logic level added to the accumulate
 loop), the phase counter restarting one edge after a start, and the write-back priority (a multiplier result taken
 at *e* + 20, a divider request waiting at most one edge). The other checks of release 1.0's testbench (a lone MUL at
 *t* + 25, the queue filling, multiply starts across a divide's finish, the random, directed, exception and reset
-runs) passed on the scratch model.
+runs) passed on the scratch model, and pass on the release 1.1 RTL (run r17). On that RTL, release 1.0's testbench
+stops only in sweep 1 of the early-completion case of row 16, which reaches neither offset -2 nor offset 6, so the
+part of its long-operation run after that sweep is not run.
 
 The second review found sound the lone multiply's edges (request at *e* + 13, slot *e* + 15, result held at
 *e* + 19 and taken at *e* + 20), the table of two multiplies in flight for an own-slot second start, every shared
