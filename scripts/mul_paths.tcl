@@ -53,6 +53,7 @@ set pairs {
   accumulate low
   low low
   working partial
+  working working
   staging working
   staging working_flags
   working_flags final_flags
