@@ -24,6 +24,12 @@ DIE_STEP = 2.16
 CORE_MARGIN = 2.16
 SITE_GRID = 0.108
 
+# the die height fixed at RTL freeze (run r07, 129.6 um), whose area the
+# locked goal on die_area_um2 holds. The search below chose it from the
+# frozen RTL's synthesized area, and a later RTL change keeps it while the
+# final utilization stays within the layout check's band.
+FROZEN_DIE_STEPS = 60
+
 
 def macro_size(lef_path):
     text = open(lef_path).read()
@@ -85,23 +91,10 @@ def main():
 
     macro_width, macro_height = macro_size(args.lef)
     cell_area = synthesized_area(args.stat)
-    planned_area = cell_area * GROWTH + MACRO_COUNT * macro_width * macro_height
-    core_area = planned_area / UTILIZATION + KEEPOUT_SIZE ** 2
-
-    # the 3:2 die on the height step whose utilization comes nearest the
-    # target, among those that hold the macro columns. one step moves the
-    # utilization by about 1.7 points, so the result lies within 0.9 of it.
-    def distance(layout):
-        core = layout[2]
-        free = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2
-        return abs(planned_area / free - UTILIZATION)
-
-    first = math.floor(math.sqrt(core_area / ASPECT) / DIE_STEP)
-    layouts = [arrange(steps * DIE_STEP, macro_width) for steps in range(first - 2, first + 4)]
-    layouts = [layout for layout in layouts if layout]
-    if not layouts:
-        sys.exit("floorplan: no die near the planned area holds the macro columns")
-    die_width, die_height, core, keepout, columns, west_end = min(layouts, key=distance)
+    layout = arrange(FROZEN_DIE_STEPS * DIE_STEP, macro_width)
+    if not layout:
+        sys.exit("floorplan: the frozen die does not hold the macro columns")
+    die_width, die_height, core, keepout, columns, west_end = layout
 
     macro_area = MACRO_COUNT * macro_width * macro_height
     free_area = (core[2] - core[0]) * (core[3] - core[1]) - KEEPOUT_SIZE ** 2
