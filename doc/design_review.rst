@@ -151,8 +151,9 @@ Release 1.1 lets the multiplier take a start every 16 edges and keeps its latenc
 Long operations). The change was reviewed against the requirements, the plan's description of the change and release
 1.0's specification, RTL and testbench. Cases were worked through it edge by edge, and release 1.0's testbench was
 run on a 16-edge scratch model, made of two release 1.0 multipliers taking starts in turn behind a 16-edge start
-count. Five faults were shown, and the specification carries the fix for each. The project's scratch model of that
-kind, and the bad inputs named below, are kept in ``tests/cases/mul16/`` (run r16).
+count. Five faults were shown, and the specification carries the fix for each. The project's own scratch model of
+that kind ran the revised bench before the RTL changed (run r16) and was then retired. The bad inputs named below
+are patches of the release 1.1 RTL in ``tests/cases/mul16/`` (run r17).
 
 .. list-table::
    :header-rows: 1

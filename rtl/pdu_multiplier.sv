@@ -86,7 +86,8 @@ module pdu_multiplier #(
   end
 
   // staging registers
-  // a start loads only these, because the previous multiply reads the working registers for one more edge
+  // they load at every edge, because only the load of the working registers one edge after a start reads
+  // them, and at that edge the previous multiply reads the working registers for the last time
   logic [4*DIGITS-1:0] staged_multiplicand;
   logic [4*DIGITS-1:0] staged_multiplier;
   logic staged_high;
@@ -94,13 +95,11 @@ module pdu_multiplier #(
   logic staged_sign_b_minus;
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      staged_multiplicand <= in_a[127:4];
-      staged_multiplier <= in_b[127:4];
-      staged_high <= in_high;
-      staged_sign_a_minus <= pdu_pkg::sign_is_minus(in_a[3:0]);
-      staged_sign_b_minus <= pdu_pkg::sign_is_minus(in_b[3:0]);
-    end
+    staged_multiplicand <= in_a[127:4];
+    staged_multiplier <= in_b[127:4];
+    staged_high <= in_high;
+    staged_sign_a_minus <= pdu_pkg::sign_is_minus(in_a[3:0]);
+    staged_sign_b_minus <= pdu_pkg::sign_is_minus(in_b[3:0]);
   end
 
   // working operands
