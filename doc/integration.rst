@@ -104,6 +104,20 @@ off, a report line that cannot be read and a missing file each fail the check. I
 revisions was within 0.04 ps (``runs/r14_views.rst``). ``make views-check-bad`` gives the completion outputs 200 ps
 of output delay in a copy of ``pdu_func_slow.sdc`` and passes only when the check fails on that figure alone.
 
+Long operations
+---------------
+
+The core's scheduler wakes the dependents of an ADD, SUB, SRP or CMP on the seventh edge after issue. MUL, MULH,
+DIV and REM complete later, on the completion link, and their edges follow the transfer rules of *skink-PDU
+Interface*, section Transfers. With its unit and the write-back slot free, a MUL or MULH accepted at *t* completes at
+*t* + 25, and a DIV or REM at *t* + 70, or at *t* + 71 when a multiply's result took the write-back slot first.
+
+Release 1.1 takes a new multiply every 16 edges where release 1.0 took one every 19. Multiplies accepted back to back
+complete 16 edges apart, so three MULs accepted at 0, 1 and 2 complete at 25, 41 and 57 (release 1.0: 25, 44 and
+63). A lone multiply completes at *t* + 25 in both releases, and the divider, the single-cycle pipeline and the
+port timing are unchanged. ``issue_ready`` keeps its rules, so a scheduler that counted release 1.0's spacing from
+the completion link needs no change.
+
 Clocks
 ------
 

@@ -858,8 +858,7 @@ Size of release 1.1
 ~~~~~~~~~~~~~~~~~~~
 
 The 16-edge multiplier adds registers to the multiplier and the sequencer, and little logic. The staging registers
-are read only during the cycle after the start, so they need a load enable only if they are not to load at every
-edge.
+are read only during the cycle after the start, so they load at every edge and have no load enable.
 
 .. list-table::
    :header-rows: 1
@@ -887,6 +886,17 @@ edge.
 Release 1.1 therefore keeps release 1.0's outline of 194.4 x 129.6 um at about 51.7% to 51.8%, within the layout
 check's 50% to 52%. The upper bound leaves 47 to 80 um\ :sup:`2` for growth beyond this estimate in placement, the
 clock tree and repair.
+
+As built, the synthesized netlist (after scan replacement) has 58,934 cells and 7,140.5 um\ :sup:`2` of standard
+cells, against release 1.0's 57,996 cells and 7,027.9 um\ :sup:`2`, which is 112.6 um\ :sup:`2` (1.6%) more. Of the
+262 new flops, 155 are shared with the adder's E1 operand registers, which load the same operand bits at every
+edge, so synthesis merges them, and the netlist has 106 flops more than release 1.0. The hard multiples read the
+staging multiplicand, so they no longer share the doubling and the five-times of a with the partial-product select,
+which reads the working multiplicand. That duplicate logic takes up most of what the shared flops save.
+
+A first build with a load enable on every staging register kept them apart from the adder's. It synthesized to
+255 um\ :sup:`2` more than release 1.0 and reached 52.28% of the core less the keep-out after the clock tree, beyond
+the layout check's 52%, where the netlist without enables reached 51.78% (run r18).
 
 Keep-out
 ~~~~~~~~

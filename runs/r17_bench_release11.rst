@@ -74,6 +74,14 @@ the divide streams of ``test=overlap``, where a divide's grant moved the queued 
 transfer rules give, and the next MUL was planned for 6611, so two starts came two edges apart. The target now
 expects the transfer rules' message in both runs.
 
+The RTL then changed twice (r18): the accumulate selects became one-hot flops, and the staging registers lost their
+load enable. ``stale_flags.patch`` and ``stale_picks.patch`` were regenerated against it, and every bad-case target,
+``bench-assertions``, ``bench-assertions-bad`` and ``bench-release10`` ran again on f387d24 and passed. The first
+failures were those above, except that ``bench-stale-flags-bad`` now stops on an earlier multiply of the overlap
+run, the MUL/MULH pair of tag 36 issued at 181, with sign D for C::
+
+    BENCH FAIL: tag 36 opcode 2 issued at 181: got dest 52 write 1 cc 0 status 0 data 0000000000000000000000000000000d, expected dest 52 write 1 cc 0 status 0 data 0000000000000000000000000000000c (test overlap, clk edge 221)
+
 Release 1.0's testbench on release 1.1
 --------------------------------------
 

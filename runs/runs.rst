@@ -163,6 +163,25 @@ macro has a typical view only, so every path through it is an estimate as well.
      - n/a
      - n/a
      - n/a
+   * - r17
+     - 2a51258, working build
+     - bench's bad cases on the release 1.1 RTL, release 1.0's bench on it, locked bench at ``MUL_DIGITS`` = 1; no
+       flow stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - r18
+     - cb6f2be, 26e284b and f387d24, working build
+     - placement, and the clock tree for the last two, in the frozen outline
+     - +88.5 at placement (ideal clocks); +41.7 after the tree's repair
+     - 0 at placement
+     - not read
+     - not routed
+     - not routed
+     - f387d24: 58,934 cells, 7,140.5 um\ :sup:`2` synthesized; 51.78% of core less keep-out after the tree
 
 Records
 -------
@@ -178,3 +197,7 @@ Records
 - ``r14_views.rst``: standalone hand-off views and their timing against the sign-off figures.
 - ``r15_release.rst``: the release run of release 1.0, compared figure by figure with r13.
 - ``r16_bench_occupancy.rst``: the testbench for either multiplier occupancy, on release 1.0 and a 16-edge model.
+- ``r17_bench_release11.rst``: the bench's bad cases on the release 1.1 RTL, release 1.0's bench on it, and
+  ``MUL_DIGITS`` = 1.
+- ``r18_rtl_release11.rst``: the release 1.1 RTL synthesized and placed against r15, the accumulate loop's gate, the
+  outline, and the staging registers' load enable.

@@ -159,7 +159,7 @@ which runs `signoff run signoff/pdu.toml --only lock,design,bench,coverage,mutan
 through placement (`make ci-flow`), and after placement the place and floorplan checks, `signoff run --early`, the
 scan shift simulation and their bad cases. Beside the flow it also runs the model's self-test, the four-state
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
-revision B's vectors, and the bench on the 16-edge scratch model with the bad cases of the bench's new checks. It
+revision B's vectors, and the bad cases of the bench's checks of overlapping multiplies and its bound assertions. It
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
 clean clone of commit ab5c13b with nothing else running, CI passed its 15 steps in 15.8 minutes.
 
@@ -182,8 +182,9 @@ clean clone of commit ab5c13b with nothing else running, CI passed its 15 steps 
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
 | `make bench-assertions` | the bench with its bound assertions, on the runs of the extra bench and the overlap run |
-| `make bench-mul16` | the bench on a 16-edge scratch model (`tests/cases/mul16/model.patch` on a copy of the RTL) |
-| `make bench-mul16-release10` | release 1.0's bench on release 1.0 and on the scratch model, which it must fail in its early-completion sweep alone (needs commit 1a7a56b in the clone) |
+| `make bench-release10` | release 1.0's bench on the current RTL, which it must fail in its early-completion sweep alone (needs commit 1a7a56b in the clone; outside CI) |
+| `make bench-mul-digits-1` | the bench on a copy of the RTL with `MUL_DIGITS` = 1 (outside CI; it fails, see open items) |
+| `make mul-paths` | worst setup slack at SS between the multiplier's register groups on the placed database, and the accumulate loop's worst path |
 | `make image` | the layout picture of `IMAGE_ODB`, by default the final database (`doc/pdu_layout.png` was made by it) |
 | `make density-map` | the placement density map (`doc/pdu_density.png` was made by it) |
 | `make congestion-map` | the relative routing demand of a global route (`doc/pdu_congestion.png` was made by it) |
