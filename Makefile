@@ -605,11 +605,11 @@ signoff:
 
 # the release run: both sign-offs under the release bars, where no item may
 # stay open, then both revisions' views timed alone against those sign-offs.
-# a release whose figures moved records them: make release RELEASE_FLAGS='--release --record'
-RELEASE_FLAGS ?= --release
-
+# the release bars compare the figures with runs/signoff.csv and can't write
+# it, so a change that moves them is recorded first by make signoff
+# SIGNOFF_FLAGS=--record
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS='$(RELEASE_FLAGS)'
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory views views-check
 	$(MAKE) --no-print-directory revb-views revb-views-check
 
