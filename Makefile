@@ -184,8 +184,9 @@ REVB = build/revb
 REVB_RESULTS = $(WORK)/results/asap7/pdu/revb
 REVB_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS) RTL_DIR=$(REVB)/rtl FLOW_VARIANT=revb
 
-.PHONY: revb revb-source revb-signoff
+.PHONY: revb revb-source revb-synth revb-signoff
 revb: $(REVB_RESULTS)/6_final.gds $(REVB_RESULTS)/1_2_yosys.v
+revb-synth: $(REVB_RESULTS)/1_2_yosys.v
 revb-source: $(REVB)/design.json
 
 revb-views: $(REVB_RESULTS)/6_final.gds
@@ -598,8 +599,19 @@ FINAL_PREFIX ?=
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-reva final-checks release
+# revision B's synthesis runs beside revision A's flow, and its ECO beside
+# revision A's sign-off, since it reads only revision A's final database (logs
+# in build/revb_synth.log and build/revb_build.log)
 signoff:
-	@$(MAKE) --no-print-directory signoff-reva; reva=$$?; \
+	@mkdir -p build; \
+		$(MAKE) --no-print-directory revb-synth > build/revb_synth.log 2>&1 & synth=$$!; \
+		$(MAKE) --no-print-directory gds; gds=$$?; \
+		wait $$synth || echo "FAIL  revb synthesis (log in build/revb_synth.log)"; \
+		test $$gds -eq 0
+	@mkdir -p build; \
+		$(MAKE) --no-print-directory revb > build/revb_build.log 2>&1 & build=$$!; \
+		$(MAKE) --no-print-directory signoff-reva; reva=$$?; \
+		wait $$build || echo "FAIL  revb build (log in build/revb_build.log)"; \
 		$(MAKE) --no-print-directory revb-signoff; revb=$$?; \
 		test $$reva -eq 0 -a $$revb -eq 0
 
@@ -608,9 +620,15 @@ signoff:
 # the release bars compare the figures with runs/signoff.csv and can't write
 # it, so a change that moves them is recorded first by make signoff
 # SIGNOFF_FLAGS=--record
+# the two revisions' views are written and timed side by side, 4 threads each
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory -j2 release-views-reva release-views-revb
+
+.PHONY: release-views-reva release-views-revb
+release-views-reva:
 	$(MAKE) --no-print-directory views views-check
+release-views-revb:
 	$(MAKE) --no-print-directory revb-views revb-views-check
 
 signoff-reva: gds
