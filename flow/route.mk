@@ -6,3 +6,8 @@ export PDU_SLEW_MARGIN = 20
 
 # finishing
 export POST_FINAL_REPORT_TCL = flow/final_timing.tcl
+
+# slew repair on the routed database (flow/eco_slew.tcl), at 10% below the
+# limit: the extraction is the final one, so the margin only covers the wires
+# that the repair itself adds
+export PDU_ECO_SLEW_MARGIN = 10
