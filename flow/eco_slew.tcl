@@ -17,6 +17,7 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
+set ::dbu_per_um [$block getDbUnitsPerMicron]
 set spef $::env(OBJECTS_DIR)/5_2_eco_slew.spef
 
 proc slew_report {label} {
@@ -138,9 +139,70 @@ foreach net [$block getNets] {
 }
 utl::info FLW 904 "$rerouted nets are new or have changed pins and are routed again"
 global_route -end_incremental
+
+# the kept nets' wires are fixed for the detailed router, and in a first
+# version the new buffers' nets could not get past them (427 violations after
+# 64 passes). every kept net whose guides touch a guide of a net that is routed
+# again is therefore routed again on its own guides.
+set bin [expr {2 * $::dbu_per_um}]
+set kept_names [dict create]
+foreach net $kept {
+  dict set kept_names [$net getName] 1
+}
+set touched [dict create]
+foreach net [$block getNets] {
+  if {![routed_net $net] || [dict exists $kept_names [$net getName]]} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict set touched "$x,$y" 1
+      }
+    }
+  }
+}
+set still_kept {}
+set neighbours 0
+foreach net $kept {
+  set near 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        if {[dict exists $touched "$x,$y"]} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {$near} {
+      break
+    }
+  }
+  if {$near} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr neighbours
+  } else {
+    lappend still_kept $net
+  }
+}
+set kept $still_kept
+utl::info FLW 905 "$neighbours nets beside them are routed again on their own guides"
 eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_slew_repair.log $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets after the slew repair"
+}
+# the router leaves its last violations in the report and still returns
+set handle [open $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt]
+set drc_count [regexp -all {violation type:} [read $handle]]
+close $handle
+if {$drc_count > 0} {
+  error "$drc_count routing violations after the slew repair"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
