@@ -166,6 +166,11 @@ foreach net [$block getNets] {
 set still_kept {}
 set neighbours 0
 foreach net $kept {
+  # clock nets keep their wires, so that the tree's arrivals stay as they are
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend still_kept $net
+    continue
+  }
   set near 0
   foreach guide [$net getGuides] {
     set box [$guide getBox]
