@@ -1,37 +1,37 @@
 name,figure,value
 pdu,bench_add_latency_cycles,7
 pdu,bench_alu_ops_per_kcycle,1000
-pdu,bench_cycles,7275
+pdu,bench_cycles,7135
 pdu,bench_div_cycles,64
-pdu,bench_mul_cycles,19
-pdu,cell_area_um2,7429.71
+pdu,bench_mul_cycles,16
+pdu,cell_area_um2,7603.75
 pdu,core_area_um2,23813.2
 pdu,die_area_um2,25194.2
 pdu,excepted_endpoints,44
 pdu,exceptions,14
-pdu,hold_slack_ns,0.009714
+pdu,hold_slack_ns,0.000436
 pdu,max_delays_ns,1
 pdu,period_ns,1.0667
-pdu,power_mw,42.985
-pdu,setup_slack_ns,0.022023
-pdu,synth_cells,57996
-pdu,timed_endpoints,21028
-pdu,wire_length_um,494116
+pdu,power_mw,45.2896
+pdu,setup_slack_ns,0.00932
+pdu,synth_cells,58934
+pdu,timed_endpoints,21452
+pdu,wire_length_um,548716
 pdu-revb,bench_add_latency_cycles,7
 pdu-revb,bench_alu_ops_per_kcycle,1000
-pdu-revb,bench_cycles,7275
+pdu-revb,bench_cycles,7135
 pdu-revb,bench_div_cycles,64
-pdu-revb,bench_mul_cycles,19
-pdu-revb,cell_area_um2,7429.71
+pdu-revb,bench_mul_cycles,16
+pdu-revb,cell_area_um2,7603.75
 pdu-revb,core_area_um2,23813.2
 pdu-revb,die_area_um2,25194.2
 pdu-revb,excepted_endpoints,48
 pdu-revb,exceptions,14
-pdu-revb,hold_slack_ns,0.008549
+pdu-revb,hold_slack_ns,-0.003525
 pdu-revb,max_delays_ns,1
 pdu-revb,period_ns,1.0667
-pdu-revb,power_mw,42.9868
-pdu-revb,setup_slack_ns,0.021849
-pdu-revb,synth_cells,58212
-pdu-revb,timed_endpoints,21040
-pdu-revb,wire_length_um,494535
+pdu-revb,power_mw,45.2908
+pdu-revb,setup_slack_ns,0.00932
+pdu-revb,synth_cells,59006
+pdu-revb,timed_endpoints,21464
+pdu-revb,wire_length_um,549376
