@@ -299,7 +299,12 @@ if {$wdata eq "NULL"} {
 # every input reaches its logic through a buffer, which the flow gave every
 # port that had a load
 set wdata_point [centre [$block findBTerm {csr_wdata[1]}]]
-[$new_port_flop findITerm D] connect [gate BUFx2 $wdata_point [list $wdata]]
+set wdata_in [gate BUFx2 $wdata_point [list $wdata]]
+# two more buffers delay the input for hold at FF: with the input buffer
+# alone, release 1.1's layout missed hold at the port register by 3.5 ps
+# (run r19)
+set wdata_late [gate BUFx2 [centre $new_port_flop] [list [gate BUFx2 $wdata_point [list $wdata_in]]]]
+[$new_port_flop findITerm D] connect $wdata_late
 set service_request_n [[$service_request_flop findITerm QN] getNet]
 set service_request [gate INVx1 $csr_point [list $service_request_n]]
 set access_next [gate OAI22x1 $csr_point [list $service_request_n $access_n $service_request $port_n]]
