@@ -121,18 +121,20 @@ the completion link needs no change.
 Clocks
 ------
 
-Both clock pins feed the block's own trees. At the port registers the clock of ``clk`` arrives 299 to 326 ps after
-the pin at SS and 183 to 202 ps at FF, with at most 22.7 ps of spread within one interface. The macros' clock pins
-arrive 40 to 62 ps ahead of the register mean at SS. ``service_clk`` reaches its port registers after about 70 ps at
-SS. The top must balance its own launching and capturing flops against these arrivals, which the timing models
-contain.
+Both clock pins feed the block's own trees. In release 1.1 (run r19, ``make clock-arrival``) the clock of ``clk``
+arrives at the port registers 346 to 388 ps after the pin at SS and 204 to 246 ps at FF, with at most 36.1 ps of
+spread within one interface (``complete_*``). The macros' clock pins arrive 65 to 72 ps ahead of the register mean
+at SS. ``service_clk`` reaches its port registers after about 61 ps at SS. Release 1.0's tree arrived 299 to 326 ps
+after the pin at SS, with at most 22.7 ps of spread (run r15). The top must balance its own launching and capturing
+flops against these arrivals, which the timing models contain.
 
 Power
 -----
 
 ``VDD`` and ``VSS`` are 12 horizontal M6 straps each, 0.288 um wide, on a 10.8 um pitch across the full width. The
-top connects them from M7 or above. The block's own static drop is 0.68% (4.7 mV) at 43.0 mW with ideal supplies on
-those straps (estimate, with 2 mW per macro). The specification's 2% per rail is shared between the block and the
+top connects them from M7 or above. The block's own static drop is 0.50% (3.5 mV) at 45.3 mW with ideal supplies on
+those straps (release 1.1, run r19; estimate, with 2 mW per macro). Release 1.0 dropped 0.68% (4.7 mV) at
+43.0 mW. The specification's 2% per rail is shared between the block and the
 top, since their drops add.
 
 Routing and keep-out
@@ -145,7 +147,8 @@ connections must come in on M5 or above.
 Scan
 ----
 
-There are eight chains. Chains 0 to 6 (635 or 636 flops each) shift on ``clk``, and chain 7 (24 flops, the service
+There are eight chains. Chains 0 to 6 (650 or 651 flops each in release 1.1, 635 or 636 in release 1.0) shift on
+``clk``, and chain 7 (24 flops, the service
 side of the register port) on ``service_clk``. SDFHx1 has only an inverting output, so a chain inverts the data
 once per flop, and the tester's patterns must allow for it. In shift mode both clock pins carry the 100 MHz tester
 clock and ``scan_enable`` is held high.
@@ -153,7 +156,8 @@ clock and ``scan_enable`` is held high.
 Spare cells
 -----------
 
-38 clusters of spare cells, 3.41% of the cell area, cover the block so that every cell lies within 27.4 um of one.
+38 clusters of spare cells, 3.34% of the cell area in release 1.1 (run r19), cover the block so that every cell
+lies within 27.9 um of one.
 Each holds sets of a scan flop and eight gates with tied inputs, for metal-only changes. The next revision's two
 changes are planned on them (*skink-PDU Specification*, section Late changes designed in).
 

@@ -1046,22 +1046,22 @@ of spare cells, 3.41% of the standard-cell area, and its farthest cell is 27.4 u
 Placement as built
 ~~~~~~~~~~~~~~~~~~
 
-The figure shows the final layout of release 1.0's revision A from run r15 with every standard cell coloured by its
-unit, and the table gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers are
-assigned by the module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``,
+The figure shows the final layout of release 1.1's revision A from run r19 with every standard cell coloured by
+its unit, and the table gives the figures that ``scripts/unit_map.py`` printed for it (``make unit-map``). Registers
+are assigned by the module path that the flat netlist keeps in their names (``u_issue``, ``u_operand``,
 ``u_rf.u_live_table``, ``u_adder``, ``u_shifter``, ``u_mul``, ``u_div``, ``u_complete``, ``u_csr``). The core reset
 synchronizer counts with the issue logic and the service reset synchronizers with the register port. A synthesized
 gate, which has no module path, takes the unit of the nearest register that it feeds, and a gate that feeds no
 register (an inverter ahead of an output port, for example) takes the unit of the register that drives it. Every
-logic cell of r15 found a unit in this way, and the script fails when more than 1% find none or when a class has no
+logic cell of r19 found a unit in this way, and the script fails when more than 1% find none or when a class has no
 placed cell. Clock tree, repair, hold and port buffers and tie cells are drawn in grey, and taps, fill and decap are
 left out. The vertical lines mark the x ranges of the region table. Revision B was not drawn, because its cells
-stand where those of revision A do.
+stand where those of revision A do. Release 1.0's map (run r15) is in this section at commit 7e3066b.
 
 .. figure:: pdu_units.png
    :width: 100%
 
-   Final placement of release 1.0, revision A, by unit (run r15, ``make unit-map``)
+   Final placement of release 1.1, revision A, by unit (run r19, ``make unit-map``)
 
 Shares are of the unit's cell area, counted by cell centre, and the x range holds the middle 90% of that area.
 
@@ -1079,141 +1079,136 @@ Shares are of the unit's cell area, counted by cell centre, and the x range hold
      - A and B band
      - East strip
    * - issue and sequencer
-     - 1,149
-     - 192.7
-     - 78.1, 88.6
-     - 62.7 to 97.4
-     - 2%
-     - 93%
-     - 5%
-     - 0%
-   * - operand reads and bypass
-     - 4,926
-     - 690.9
-     - 88.7, 58.3
-     - 15.8 to 139.4
-     - 20%
-     - 25%
-     - 55%
-     - 0%
-   * - live-value table
-     - 1,323
-     - 160.8
-     - 77.4, 102.6
-     - 64.4 to 89.7
-     - 0%
+     - 1,185
+     - 197.3
+     - 25.3, 73.1
+     - 5.4 to 46.9
      - 100%
      - 0%
      - 0%
+     - 0%
+   * - operand reads and bypass
+     - 4,832
+     - 686.9
+     - 84.1, 79.0
+     - 14.6 to 134.8
+     - 26%
+     - 29%
+     - 45%
+     - 0%
+   * - live-value table
+     - 1,333
+     - 161.4
+     - 38.2, 82.6
+     - 26.0 to 49.8
+     - 100%
+     - 0%
+     - 0%
+     - 0%
    * - adder
-     - 3,552
-     - 512.4
-     - 138.7, 41.6
-     - 93.0 to 169.2
-     - 0%
-     - 8%
-     - 59%
-     - 33%
+     - 3,117
+     - 442.2
+     - 112.6, 56.0
+     - 37.8 to 161.6
+     - 12%
+     - 13%
+     - 62%
+     - 13%
    * - shift-and-round
-     - 2,203
-     - 284.8
-     - 121.6, 59.3
-     - 100.0 to 141.5
+     - 2,188
+     - 281.3
+     - 62.5, 60.6
+     - 45.8 to 81.5
+     - 45%
+     - 55%
      - 0%
-     - 1%
-     - 98%
      - 0%
    * - multiplier
-     - 17,158
-     - 2,141.8
-     - 151.5, 74.6
-     - 98.8 to 188.1
-     - 0%
-     - 4%
-     - 41%
-     - 55%
+     - 18,270
+     - 2,303.9
+     - 105.7, 39.9
+     - 32.6 to 179.6
+     - 18%
+     - 29%
+     - 31%
+     - 22%
    * - divider
-     - 20,167
-     - 2,369.8
-     - 50.2, 61.8
-     - 8.6 to 94.1
-     - 63%
-     - 32%
-     - 4%
-     - 0%
-   * - completion
-     - 1,242
-     - 202.9
-     - 126.3, 43.7
-     - 31.7 to 162.9
+     - 20,370
+     - 2,382.6
+     - 122.8, 90.6
+     - 57.2 to 180.0
      - 6%
+     - 28%
+     - 34%
+     - 33%
+   * - completion
+     - 1,238
+     - 202.8
+     - 94.1, 58.3
+     - 39.2 to 153.6
+     - 19%
+     - 36%
+     - 40%
      - 5%
-     - 78%
-     - 11%
    * - register port
-     - 112
-     - 19.1
-     - 107.3, 29.5
-     - 90.2 to 111.9
+     - 115
+     - 19.2
+     - 56.1, 35.1
+     - 40.7 to 64.3
+     - 39%
+     - 61%
      - 0%
-     - 15%
-     - 85%
      - 0%
    * - spares
      - 2,280
      - 259.3
-     - 99.3, 64.7
-     - 14.7 to 178.7
+     - 98.3, 64.5
+     - 15.0 to 178.7
      - 26%
-     - 19%
-     - 36%
+     - 22%
+     - 33%
      - 19%
    * - tree and repair
-     - 6,881
-     - 595.2
-     - 98.8, 69.0
-     - 17.7 to 171.2
+     - 7,605
+     - 666.9
+     - 94.5, 71.5
+     - 15.7 to 166.4
      - 24%
-     - 20%
-     - 46%
+     - 25%
+     - 41%
      - 10%
+
 
 Global placement is timing-driven at a target density of 0.62, and the flow gives no unit a region or fence. Only
 the macros, the keep-out, the pin sides and the spare clusters are fixed, and every unit settled where its
-connections pulled it. The register positions quoted below were printed with the script's ``--span`` option.
+connections pulled it. Release 1.1 changed the netlist, and the placer found another arrangement than release
+1.0's: the divider and the multiplier, the two largest units, swapped from the west and east halves to the north
+and south bands. The register positions quoted below were printed with the script's ``--span`` option.
 
-* The issue and sequencer logic, planned along the west edge, landed in the gap north of the keep-out. Its
-  register numbers address all 16 macros and the live-value table, and the macros' centroid lies at x 77.8, so the
-  issue register (``u_issue.port_src``, x 62.0 to 80.5) stands at least 62 um from its west pins. That wire met the
-  554.7 ps input budget at sign-off.
-* Of the operand reads and bypass, the store register stayed in column S as planned (x 13.3 to 31.3), and the load
-  register and load write stage sit at the north edge (``u_operand.load_``, x 92.5 to 142.4, y 96.5 to 113.3) under
-  the load pins (x 63.0 to 145.4). The three operand registers, however, lie together south of the keep-out and
-  east of it (x 65.4 to 118.9, y 34.4 to 53.9) rather than in their columns' middle bands. They stand between the
-  divider to the west and the adder, the shifter and the multiplier to the east, which they all feed.
-* The live-value table, which the region table leaves to the register file, sits in the gap between the north
-  macros of columns C and A (y 97.6 to 107.6), next to the issue register that addresses it.
-* The adder, planned for the east strip, lies mostly in the south of the A and B band, just north of column B's
-  result macros. It stands between the operand registers and the result register (x 109.8 to 143.1, y 26.6 to
-  47.9) that bound its three stages.
-* The shift-and-round network, also planned for the east strip, lies almost wholly in the A and B band, just north
-  of the adder between the same registers.
-* The multiplier, planned around the keep-out, took the east strip and the north of the A and B band instead, with
-  its accumulator (``u_mul.sum``, ``u_mul.carry``) at x 144.7 to 189.5. It shares its operand and result registers
-  with the divider, and the placer put these two largest units on either side of those registers.
-* The divider, planned for the A and B band and the east strip, fills the middle band of the west band and the gap
-  around the keep-out, with its remainder and divisor at x 11.3 to 76.0. Only its output register
-  (``u_div.out_result``, x 93.8 to 121.0) stands near the result register.
-* The result mux and result register, planned for the east strip, lie in the south of the A and B band between the
-  eight R macros that the result register writes and the bypass muxes. The completion register stretches from the
-  store bypass in column S to x 142.9, about 50 um short of the east pins, and met the 604.7 ps output budget at
-  sign-off.
-* The register port, planned for the south edge of the gap, sits in the channel between column A's two result
-  macros (``u_csr``, x 108.2 to 111.8, y 15.0 to 22.0), above the east half of its pins, which the pin placer spread
-  over x 60.2 to 125.4 of the south edge.
+* The issue and sequencer logic lies along the west edge as planned, in the west band's middle (``u_issue.port_src``
+  at x 3.2 to 18.4 um, y 75.7 to 81.9 um), beside its pins (``issue_*`` at y 38.5 to 83.9 um) and the live-value
+  table (x 25.5 to 47.5 um), which it addresses.
+* Of the operand reads and bypass, the store register stays in column S (x 9.2 to 31.7 um), and the load registers
+  sit at the north edge over the gap and the A and B band (x 62.1 to 139.9 um, y 95.2 to 123.0 um) under the load
+  pins. The three operand registers lie together east of the keep-out (x 62.9 to 129.3 um, y 62.5 to 79.0 um),
+  between the divider to the north and the adder, shifter and multiplier to the south, which they all feed.
+* The divider fills the north band from the gap to the east strip, with its remainder and divisor at x 51 to 180 um,
+  y 83 to 110 um, between the north macros. Its output register (``u_div.out_result``, x 124.8 to 150.4 um) stands
+  east of the operand registers.
+* The multiplier fills the south band, with its accumulator (``u_mul.sum``, ``u_mul.carry``) at x 44 to 106 um,
+  y 17 to 37 um between the south macros. Its staging registers stand beside its working registers:
+  ``u_mul.staged_multiplicand`` (merged with the adder's E1 operand registers) at y 48.7 to 61.4 um, north of the
+  working multiplicand and the hard multiples (y 34.2 to 47.4 um), and ``u_mul.staged_multiplier`` in the box of
+  ``u_mul.multiplier`` (x 101 to 137 um, y 54 to 79 um).
+* The adder and the shift-and-round network form a band across the middle south of the keep-out (``u_adder`` at
+  x 39.1 to 160.6 um, y 50.4 to 62.2 um, ``u_shifter`` at x 45.0 to 84.7 um), between the operand registers and the
+  multiplier.
+* The result and completion registers stretch along the same band (x 22.8 to 146.5 um, y 51.7 to 75.5 um), from the
+  store bypass in column S towards the east pins (``complete_*`` at y 28.7 to 79.0 um on the east edge).
+* The register port sits in the gap over its pins (``csr_*`` at x 60.3 to 68.4 um on the south edge).
 * The spare clusters stand on their grid in all four regions.
 * The macros stand where the macro table puts them, and the region boundaries lie on their columns' edges.
-* The keep-out holds no cell (``make check-layout``), and the divider, not the multiplier, surrounds it.
+* The keep-out holds no cell (``make check-layout``), and the divider's and the operand registers' cells surround it.
 
 Late changes designed in
 ------------------------

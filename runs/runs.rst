@@ -182,6 +182,16 @@ macro has a typical view only, so every path through it is an estimate as well.
      - not routed
      - not routed
      - f387d24: 58,934 cells, 7,140.5 um\ :sup:`2` synthesized; 51.78% of core less keep-out after the tree
+   * - r19
+     - 7c8dc99, clean checkout, ``make signoff SIGNOFF_FLAGS=--record``; slew repair tried on its routed database
+     - both revisions to GDS and sign-off (FAIL: slew on one net; revision B also hold at ``csr_wdata[1]``), own
+       checks
+     - +9.3 and +9.3
+     - 0
+     - +0.4 and -3.5
+     - 0
+     - 0 router, 0 judged DRC in 52 of 260 windows
+     - 58,934 cells synthesized, 7,603.7 um\ :sup:`2` of cells, 51.98% of core less keep-out
 
 Records
 -------
@@ -201,3 +211,5 @@ Records
   ``MUL_DIGITS`` = 1.
 - ``r18_rtl_release11.rst``: the release 1.1 RTL synthesized and placed against r15, the accumulate loop's gate, the
   outline, and the staging registers' load enable.
+- ``r19_route_release11.rst``: release 1.1 routed and signed off, the slew miss on one net, the slew repair stage on
+  the routed wires, and revision B's hold at ``csr_wdata[1]``.

@@ -11,49 +11,43 @@ and adds a CONTROL bit that sends divides to millicode.
 ![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
 Release 1.0 is commit 7e3066b. Only the branch main is kept with the repository, so no tag marks it; `git tag -a
-v1.0 7e3066b` makes one in a clone. Its release run, r15, ran `make release` from a clean checkout with an empty
-`build/`: it rebuilt revision A to GDS and made revision B on that layout, signed off both under the release bars
-(`signoff run --release`, where no item may stay open) with **SIGNOFF PASS** for each, ran every own check on both
-layouts, and wrote and timed the hand-off views of both revisions. The figures below come from r15
-(`runs/r15_release.rst`, 147 minutes with 8 threads) and equal those of r13 and r10 to r12. The picture is from
-r10's layout, which r13 and r15 rebuilt with the same figures.
+v1.0 7e3066b` makes one in a clone. Its release run, r15 (`runs/r15_release.rst`, 147 minutes with 8 threads), ran
+`make release` from a clean checkout with an empty `build/`: it rebuilt revision A to GDS and made revision B on that
+layout, signed off both under the release bars (`signoff run --release`, where no item may stay open) with
+**SIGNOFF PASS** for each, ran every own check on both layouts, and wrote and timed the hand-off views of both
+revisions. Release 1.0 holds the multiplier for 19 edges per multiply.
 
-On this machine r15's final databases have r13's sha256 sums, so the rebuild was bit for bit there. A clean `make
-signoff` of commit 1a7a56b with an empty `build/` on another machine (8 threads, 224 minutes) gave SIGNOFF PASS for
-both revisions, every own check passing and every figure of `runs/signoff.csv` equal, but final databases with other
-sha256 sums (64357ab5... for revision A, 18fd4884... for revision B). What repeats across machines is the figures,
-not the bytes.
+Release 1.1 holds it for 16, as the requirements give at `MUL_DIGITS` = 2. The RTL freeze was lifted for that change
+alone, and the outline, macros, pins, power grid and clock structure are release 1.0's. The RTL is commit f387d24
+(`runs/r18_rtl_release11.rst`). Run r19 (`runs/r19_route_release11.rst`) built it to GDS from a clean checkout and
+signed it off: every check passed but slew, on one routed net that the repair at global route had judged within
+its margin. The flow has since gained a slew repair stage on the routed database (`flow/eco_slew.tcl`), and release
+1.1 is not yet declared: the figures of release 1.1 below are r19's, before that stage, and the release run is
+still to pass.
 
-Release 1.1 is under way: the requirements hold the multiplier for 16 cycles at `MUL_DIGITS` = 2, and release 1.0
-holds it for 19. The RTL freeze is lifted for that change alone (see RTL freeze). So far the specification
-describes the 16-edge multiplier, the bench follows the occupancy that it measures and checks overlapping
-multiplies, and the RTL, the layout and the figures below are still release 1.0's. Run r16
-(`runs/r16_bench_occupancy.rst`) shows the revised bench passing release 1.0, in RTL and in gate-level simulation of
-r15's netlists, and a 16-edge scratch model, on which release 1.0's bench fails.
-
-| Target | Specification | Revision A (r15) | Revision B (r15) | Source |
-|---|---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
-| Hold at FF | 8 ps uncertainty | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
-| Slew | the library's 0.32 ns | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
-| Add latency | 7 cycles | 7 | 7 | bench, `test=workload` |
-| Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench, `test=workload` |
-| Multiply spacing | 16 cycles at `MUL_DIGITS` = 2 (the locked limits allow 32) | 19, not met (release 1.1) | 19, not met | bench, `test=workload` |
-| Divide spacing | at most 66 cycles | 64 | 64 | bench, `test=workload` |
-| Size | planned at about 48,000 cells, ceiling 96,000 | 52,209 logic cells, 9% over the plan (57,996 synthesized cells with buffers, ties and macros) | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `eco/revb.tcl` |
-| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.25% of the core less the keep-out | unchanged | `make check-layout` |
-| Die area | at most 25,200 um<sup>2</sup>, fixed at RTL freeze | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | `signoff` goals |
-| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
-| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | `signoff` routing, drc |
-| SLVT share | at most 35% of cells | 14.1% | 14.1% | `make check-layout` |
-| Static IR drop | within 2% per rail | 0.68% (4.7 mV) at 43.0 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
-| Spare cells | 2% of cell area, every cell within 30 um | 3.41% in 38 clusters, farthest cell 27.4 um | 3.37% in 38 clusters, farthest cell 27.4 um, with 29 gates and 3 flops used | `make check-layout` |
-| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 40.3 to 61.9 ps ahead | 40.4 to 62.0 ps ahead | `make clock-arrival` |
-| Port register skew | at most 40 ps per interface at SS | 1.4 to 22.7 ps | 2.0 to 22.7 ps | `make clock-arrival` |
-| Metal-only respin | the two GDS differ only in metal and via layers | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `signoff` frozen |
-| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | `make check`, `signoff` coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 95% (draw 1) | 96.7% and 95% (draw 1) | `signoff` mutants |
-| Hand-off views | timed alone as signed off | worst setup and hold equal to 0.001 ps in both modes at SS, TT and FF, every compared figure within 0.03 ps | the same, within 0.04 ps | `make views-check` |
+| Target | Specification | Release 1.1, revision A (r19) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
+|---|---|---|---|---|---|
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +9.3 ps; TT +284, FF +374 ps | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
+| Hold at FF | 8 ps uncertainty | +0.4 ps (functional and shift) | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
+| Slew | the library's 0.32 ns | **0.361 ns at SS on 65 pins of one net, not met** (repaired by the new stage on r19's database) | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
+| Add latency | 7 cycles | 7 | 7 | 7 | bench, `test=workload` |
+| Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | bench, `test=workload` |
+| Multiply spacing | 16 cycles at `MUL_DIGITS` = 2 (the locked limits allow 16) | 16 | 19, not met | 19, not met | bench, `test=workload` |
+| Divide spacing | at most 66 cycles | 64 | 64 | 64 | bench, `test=workload` |
+| Size | planned at about 48,000 cells, ceiling 96,000 | 53,041 logic cells, 10.5% over the plan (58,934 synthesized cells with buffers, ties and macros) | 52,209 logic cells, 9% over the plan (57,996 synthesized cells) | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `make unit-cells` |
+| Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.98% of the core less the keep-out | 194.4 x 129.6 um, 51.25% | unchanged | `make check-layout` |
+| Die area | at most 25,200 um<sup>2</sup>, fixed at RTL freeze | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | `signoff` goals |
+| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
+| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in the sampled windows | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | the same | `signoff` routing, drc |
+| SLVT share | at most 35% of cells | 16.3% | 14.1% | 14.1% | `make check-layout` |
+| Static IR drop | within 2% per rail | 0.50% (3.5 mV) at 45.3 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
+| Spare cells | 2% of cell area, every cell within 30 um | 3.34% in 38 clusters, farthest cell 27.9 um | 3.41% in 38 clusters, farthest cell 27.4 um | 3.37%, with 29 gates and 3 flops used | `make check-layout` |
+| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 65.3 to 72.2 ps ahead | 40.3 to 61.9 ps ahead | 40.4 to 62.0 ps ahead | `make clock-arrival` |
+| Port register skew | at most 40 ps per interface at SS | 0.9 to 36.1 ps | 1.4 to 22.7 ps | 2.0 to 22.7 ps | `make clock-arrival` |
+| Metal-only respin | the two GDS differ only in metal and via layers | not yet run on release 1.1 | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `signoff` frozen |
+| Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | `make check`, `signoff` coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% (draw 1) | 96.7% and 95% (draw 1) | 96.7% and 95% (draw 1) | `signoff` mutants |
+| Hand-off views | timed alone as signed off | not yet written for release 1.1 | worst setup and hold equal to 0.001 ps in both modes at SS, TT and FF | the same, within 0.04 ps | `make views-check` |
 
 Every timing and power figure that includes a macro rests on its typical-only model (derated 10%) and is an
 estimate.
@@ -96,7 +90,7 @@ allows exactly that rename.
 
 ## Status
 
-Both revisions pass the whole `signoff` run under the release bars, in both modes (`func`, `shift`) at the slow,
+In release 1.0 (r15), both revisions pass the whole `signoff` run under the release bars, in both modes (`func`, `shift`) at the slow,
 typical and fast corners: function (bench, coverage, mutants, gate-level simulation of the synthesized and final
 netlists), structure, crossings, equivalence of RTL, synthesized and final netlists, placement, macros, power grid,
 routing, DRC (on the 52 of 260 windows that the command drew, the stock blocks' marker classes aside), LVS by tracing
@@ -104,30 +98,42 @@ metal and vias (the kit has no LVS deck), parasitics, setup, hold, slew and capa
 exceptions, power and static IR drop, the goals (the die area among them) and the record of `runs/signoff.csv`.
 Revision B also passes the frozen check against revision A. The project's own checks pass on both final layouts:
 utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
-four-state simulation, and for revision B the GDS comparison with revision A. `signoff/pending` is empty.
+four-state simulation, and for revision B the GDS comparison with revision A.
+
+In release 1.1, r19's revision A passed every check of that list but slew (`runs/r19_route_release11.rst`), and
+every own check on its final layout. `signoff/pending` is empty, because the release run of the current flow, with
+its slew repair stage, is to show the slew met; until that run has passed, slew is open.
 
 The hand-off views of both revisions (GDS, LEF, netlist, and for SS, TT and FF the SPEF, a Liberty model and a
 standalone SDC of each mode) were timed alone in a bare `sta` session against the release run's sign-off slacks
 (`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
-- Release 1.0 holds the multiplier for 19 edges per multiply, where the requirements give 16 cycles at
-  `MUL_DIGITS` = 2. The locked limits bound `mul_cycles` at 32, so sign-off passes. Release 1.1 changes the RTL for
-  this alone (`doc/plan.rst`, Long operations).
-- The design is 9% over its planned size: 52,209 logic cells at `MUL_DIGITS` = 2 against the first estimate of
-  47,300 (about 48,000). The divider and the multiplier account for the excess (`doc/plan.rst`, Size at RTL freeze).
+- Release 1.1 is not declared. r19 failed the slew limit on one net (0.361 ns against 0.32), and the slew repair
+  stage added since (`flow/eco_slew.tcl`) has not yet run in a whole flow. Revision B, the GDS comparison and the
+  hand-off views have not yet been made on release 1.1's layout.
+- Release 1.1 keeps release 1.0's outline at 51.98% of the core less the keep-out, against the layout check's upper
+  bound of 52%, so 4 um<sup>2</sup> of cells separate it from that bound (r19).
+- The design is 10.5% over its planned size: 53,041 logic cells at `MUL_DIGITS` = 2 against about 48,000. The
+  divider and the multiplier account for the excess (`doc/plan.rst`, Size at RTL freeze and Size of release 1.1).
   The sign-off limits' 96,000 cells are a ceiling at twice the planned size, not the plan.
+- At `MUL_DIGITS` = 1, which the requirements accept, the locked bench fails every run that issues a multiply on its
+  fixed due edge of a multiply that found its unit free (`make bench-mul-digits-1`, `runs/r17_bench_release11.rst`):
+  the bench expects completion 25 edges after acceptance, and one digit a cycle takes 40.
 - The sign-off limits give no output budget for `issue_ready` and no budget for the scan ports in either mode or for
   any port in shift mode. `signoff/pdu_common.toml` adds those as the specification gives them, for both revisions.
-- Mutants: survivors 16 and 102 of the first draw and 90 of the second are equivalent by analysis (their proofs time
-  out): 16 changes a digit choice that the final correction undoes, 102 needs a start in a write-back slot, which the
-  sequencer never plans, and 90 changes `complete_status` only while `complete_valid` is low. In revision B the same
-  two mutants of the first draw survive, numbered 16 and 101 there.
+- Mutants (release 1.1, r19): survivor 16 of the first draw and 103 and 105 of the control draw are equivalent by
+  analysis (their proofs time out). 16 changes a digit choice that the final correction undoes. 103 holds
+  `u_div.finish_phase` at 1, which matters only for a start in a write-back slot, which the sequencer never plans
+  (release 1.0's 102). 105 inverts the encoding of `u_mul.high`, a register without reset that the final add's copy
+  reads only after the load one edge after a start has written it. In revision B the same three survive, numbered 16,
+  102 and 104 there (`make check` on f387d24). Release 1.0's survivors were 16 and 102 of the first draw and 90
+  of the second.
 - A comment in `rtl/pdu_csr.sv` says that the flop for bit 1 is kept in this revision. Synthesis keeps it, but the
   layout does not (above). The RTL is frozen, so the comment stays, and revision B's patch removes it.
-- The CONTROL bit 1 rule is stated with ideal clocks. In the layout the `clk` tree arrives about 0.25 ns after the
-  `service_clk` tree at SS, so a core must not rely on the outcome of a divide that starts within 0.3 ns before or
-  one `clk` cycle after *Q* + 1 (`doc/interface.rst`).
+- The CONTROL bit 1 rule is stated with ideal clocks. In release 1.1's layout the `clk` tree arrives about 0.31 ns
+  after the `service_clk` tree at SS (0.25 ns in release 1.0), so a core must not rely on the outcome of a divide
+  that starts within 0.35 ns before or one `clk` cycle after *Q* + 1 (`doc/interface.rst`).
 - Revision B's bench cannot tell the built bit from one that acts one `clk` edge later, because the rule's window
   allows either outcome at *W*. A bit delayed by two edges fails the `millicode` run.
 - `scripts/unit_map.py` fails when a unit gets no placed cell or more than 1% of the logic cells match no unit. That
