@@ -8,7 +8,7 @@ live in 16 two-port 128 x 64 macros. A register port on an asynchronous 200 MHz 
 and status registers. Revision B, a metal-only respin of at most 30 gates per change, gives a zero sum the plus sign
 and adds a CONTROL bit that sends divides to millicode.
 
-![Final layout: macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
+![Final layout of release 1.1, revision A (run r19): macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
 Release 1.0 is commit 7e3066b. Only the branch main is kept with the repository, so no tag marks it; `git tag -a
 v1.0 7e3066b` makes one in a clone. Its release run, r15 (`runs/r15_release.rst`, 147 minutes with 8 threads), ran
