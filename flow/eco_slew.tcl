@@ -4,8 +4,8 @@
 # 1.1's first routed layout the 107 loads of one buffer of the divider's
 # release select saw 0.36 ns at SS (the limit is 0.32), with 111 ps of wire
 # delay. this stage repairs slew on the extracted wires, places only the new
-# and resized cells, routes again the nets whose pins changed, and fails
-# unless a new extraction is within the limit. it runs between detailed
+# and resized cells, routes the design again on its guides, and fails on any
+# routing violation and unless a new extraction is within the limit. it runs between detailed
 # routing and fill, and rewrites 5_2_route.odb.
 # it runs in three sessions (PDU_ECO_STEP): extract, repair, and check with
 # an extraction of the result. in a first version that extracted and repaired
@@ -64,7 +64,6 @@ switch $::env(PDU_ECO_STEP) {
 }
 
 # repair
-source flow/eco_route.tcl
 read_extraction $spef
 if {[slew_report "routed"] == 0} {
   utl::info FLW 902 "no slew repair needed"
@@ -120,85 +119,31 @@ foreach inst $locked {
 }
 check_placement
 
-set kept {}
 set rerouted 0
 foreach net [$block getNets] {
-  if {![routed_net $net]} {
-    continue
+  if {[routed_net $net] && !([dict exists $pins_before [$net getName]]
+      && [dict get $pins_before [$net getName]] eq [net_pins $net])} {
+    incr rerouted
   }
-  set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    lappend kept $net
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
 }
-utl::info FLW 904 "$rerouted nets are new or have changed pins and are routed again"
+utl::info FLW 904 "$rerouted nets are new or have changed pins"
 global_route -end_incremental
 
-# the kept nets' wires are fixed for the detailed router, and in a first
-# version the new buffers' nets could not get past them (427 violations after
-# 64 passes). every kept net whose guides touch a guide of a net that is routed
-# again is therefore routed again on its own guides.
-set bin [expr {2 * $::dbu_per_um}]
-set kept_names [dict create]
-foreach net $kept {
-  dict set kept_names [$net getName] 1
-}
-set touched [dict create]
+# every net is then routed again on its guides, as in the flow's detailed
+# route. two narrower versions failed on r19's routed database: with only the
+# changed nets routed again, the new buffers' nets could not get past the
+# fixed wires of their neighbours (427 violations after 64 passes), and with
+# their 14,748 neighbours routed as well, 17,333 violations stayed after 8
+# passes.
 foreach net [$block getNets] {
-  if {![routed_net $net] || [dict exists $kept_names [$net getName]]} {
-    continue
-  }
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict set touched "$x,$y" 1
-      }
-    }
-  }
-}
-set still_kept {}
-set neighbours 0
-foreach net $kept {
-  # clock nets keep their wires, so that the tree's arrivals stay as they are
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend still_kept $net
-    continue
-  }
-  set near 0
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin && !$near} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        if {[dict exists $touched "$x,$y"]} {
-          set near 1
-          break
-        }
-      }
-    }
-    if {$near} {
-      break
-    }
-  }
-  if {$near} {
+  if {[routed_net $net]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr neighbours
-  } else {
-    lappend still_kept $net
   }
 }
-set kept $still_kept
-utl::info FLW 905 "$neighbours nets beside them are routed again on their own guides"
-eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_slew_repair.log $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
   error "design has unrouted nets after the slew repair"
 }
