@@ -19,7 +19,7 @@ revisions. Release 1.0 holds the multiplier for 19 edges per multiply.
 
 Release 1.1 holds it for 16, as the requirements give at `MUL_DIGITS` = 2. The RTL freeze was lifted for that change
 alone, and the outline, macros, pins, power grid and clock structure are release 1.0's. The RTL is commit f387d24
-(`runs/r18_rtl_release11.rst`). Run r19 (`runs/r19_route_release11.rst`) built it to GDS from a clean checkout and
+(`runs/r18_rtl_release11.rst`). Run r19 (`runs/r19_route_release11.rst`, commit 7c8dc99) built it to GDS from a clean checkout and
 signed it off: every check passed but slew, on one routed net that the repair at global route had judged within
 its margin. The flow has since gained a slew repair stage on the routed database (`flow/eco_slew.tcl`), and release
 1.1 is not yet declared: the figures of release 1.1 below are r19's, before that stage, and the release run is
@@ -167,17 +167,19 @@ scan shift simulation and their bad cases. Beside the flow it also runs the mode
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
 revision B's vectors, and the bad cases of the bench's checks of overlapping multiplies and its bound assertions. It
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
-clean clone of commit ab5c13b with nothing else running, CI passed its 15 steps in 15.8 minutes.
+clean clone of commit e77ba5b, with a release run beside it, CI passed its 15 steps in 19.1 minutes. The commits
+after it change the flow only from detailed routing on, revision B's ECO, the sign-off targets, the record and the
+documents, none of which CI runs, and CI was not run again on them.
 
 | Target | What it does |
 |---|---|
 | `make check` | bench, coverage and mutants of both revisions under `signoff` |
 | `make model` | the reference model's self-test, both revisions |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes |
-| `make signoff` | both revisions: `make signoff-reva`, then `make revb-signoff` |
-| `make release` | `make signoff` under the release bars, then both revisions' views and their standalone timing check |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes; `route` ends with the slew repair on the routed wires (`flow/eco_slew.tcl`) |
+| `make signoff` | both revisions: `make signoff-reva`, with revision B's synthesis beside revision A's flow and its ECO beside revision A's sign-off, then `make revb-signoff` |
+| `make release` | `make signoff` under the release bars, then both revisions' views and their standalone timing check, side by side |
 | `make signoff-reva` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
-| `make revb`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
+| `make revb`, `make revb-synth`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
 | `make revb-paths` | setup and hold of the worst path through each net that revision B made |
 | `make compare-gds` | the two revisions' GDS differ only in metal and via layers from M1 up |
 | `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, and for each of SS, TT and FF a SPEF, a Liberty model (without the ports' driving cell) and standalone constraints of each mode |
