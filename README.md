@@ -167,9 +167,8 @@ scan shift simulation and their bad cases. Beside the flow it also runs the mode
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
 revision B's vectors, and the bad cases of the bench's checks of overlapping multiplies and its bound assertions. It
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
-clean clone of commit e77ba5b, with a release run beside it, CI passed its 15 steps in 19.1 minutes. The commits
-after it change the flow only from detailed routing on, revision B's ECO, the sign-off targets, the record and the
-documents, none of which CI runs, and CI was not run again on them.
+clean clone of commit 17080e5, with a release run's detailed routing beside it, CI passed its 15 steps in 28.4
+minutes (1,703 s); alone, on commit ab5c13b, it took 15.8 minutes.
 
 | Target | What it does |
 |---|---|
