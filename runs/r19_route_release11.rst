@@ -130,8 +130,12 @@ as they are. That version wrote the database without failing.
 The third version therefore also routes again, on their own guides, the kept nets whose guides share a 2 um bin
 with a guide of a net that is routed again (clock nets aside), and fails on any violation that the router leaves.
 On the same database that took 14,748 nets besides the 28. Its first detailed route stopped on the same pin as
-before, and the second had 42,179 violations after its first pass and 19,997 after its second; its end is not
-recorded here.
+before, and the second had 42,179 violations after its first pass, 19,997 after its second and 17,333 after its
+eighth, when it was stopped.
+
+The fourth version (67bdd4d) routes every net again on its guides after the repair, as the flow's detailed route
+does, and fails on any violation left. It was not tried on r19's database: the release run, which repeats r19's
+flow up to this stage, is its first run (``runs/r20_release11.rst``).
 
 Revision B on r19's layout
 --------------------------

@@ -192,6 +192,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router, 0 judged DRC in 52 of 260 windows
      - 58,934 cells synthesized, 7,603.7 um\ :sup:`2` of cells, 51.98% of core less keep-out
+   * - r20
+     - 864a00c fast-forwarded to 67bdd4d, clean checkout, ``make release``
+     - in the slew repair stage when recorded
+     - not yet read
+     - not yet read
+     - not yet read
+     - 0
+     - not yet read
+     - as r19 up to detailed routing, 14 buffers more
 
 Records
 -------
@@ -213,3 +222,4 @@ Records
   outline, and the staging registers' load enable.
 - ``r19_route_release11.rst``: release 1.1 routed and signed off, the slew miss on one net, the slew repair stage on
   the routed wires, and revision B's hold at ``csr_wdata[1]``.
+- ``r20_release11.rst``: the release run of release 1.1, fast-forwarded while it ran; written while it ran.

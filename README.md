@@ -110,7 +110,8 @@ standalone SDC of each mode) were timed alone in a bare `sta` session against th
 
 Open:
 - Release 1.1 is not declared. r19 failed the slew limit on one net (0.361 ns against 0.32), and the slew repair
-  stage added since (`flow/eco_slew.tcl`) has not yet run in a whole flow. Revision B, the GDS comparison and the
+  stage added since (`flow/eco_slew.tcl`) has not yet run to its end in a whole flow: the release run r20
+  (`runs/r20_release11.rst`) was in that stage when this was written, and its outcome is not recorded. Revision B, the GDS comparison and the
   hand-off views have not yet been made on release 1.1's layout.
 - Release 1.1 keeps release 1.0's outline at 51.98% of the core less the keep-out, against the layout check's upper
   bound of 52%, so 4 um<sup>2</sup> of cells separate it from that bound (r19).
