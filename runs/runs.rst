@@ -193,7 +193,7 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0 router, 0 judged DRC in 52 of 260 windows
      - 58,934 cells synthesized, 7,603.7 um\ :sup:`2` of cells, 51.98% of core less keep-out
    * - r20
-     - 864a00c fast-forwarded to 67bdd4d, clean checkout, ``make release``
+     - clone of 864a00c with an empty build, fast-forwarded to 67bdd4d while it ran, ``make release``
      - in the slew repair stage when recorded
      - not yet read
      - not yet read
