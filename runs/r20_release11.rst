@@ -36,6 +36,7 @@ Progress
 Up to detailed routing the run repeats r19: the same 1,274 hold buffers in the clock-tree stage, the same 122 slew,
 133 setup and 225 hold buffers at global route, and the same 28,812 violations after the detailed router's first
 pass. The slew repair stage then found r19's 65 pins over the limit, inserted 14 buffers in 18 nets, and routed
-every net again on its guides, with 28,904 violations after the first pass.
+every net again on its guides, with 28,904 violations after the first pass and 5,219 after the second, where the
+flow's own detailed route had 28,812 and 5,608 and then reached none after its eighth.
 
 This record was written while the run was in that stage. Its outcome is not recorded here.
