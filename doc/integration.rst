@@ -164,7 +164,9 @@ changes are planned on them (*skink-PDU Specification*, section Late changes des
 Revision B
 ----------
 
-Revision B changes no port, budget or supply. Its scan chains differ: chain 1 holds 636 flops with the new CONTROL
-bit, and chain 7 holds 26 with the two new flops of the register port. 29 spare gates and 3 spare flops are used,
-and 3.37% of the cell area stays spare.
+Revision B changes no port, budget or supply. In release 1.0 (run r15) its scan chains differ from revision A's:
+chain 1 holds 636 flops with the new CONTROL bit, and chain 7 holds 26 with the two new flops of the register port.
+29 spare gates and 3 spare flops are used, and 3.37% of the cell area stays spare. On release 1.1's layout
+``eco/revb.tcl`` uses 31 spare gates (two more buffers in ``csr_wdata[1]``'s input) and the same 3 flops; revision B
+of release 1.1 has not yet been signed off.
 

@@ -73,7 +73,7 @@ places, base layers, ports and outline.
 | Change | Spare cells | Where |
 |---|---|---|
 | Preferred zero sign | 2 gates (INVx1, NAND2x1) | the sign-of-a input of the E3 sign select, from the clusters beside it |
-| Divide to millicode | 27 gates and 3 flops | CONTROL bit 1, the status code, the divide start, the CONTROL decode and read-back, and the port and access registers of `csr_wdata[1]` with its input buffer |
+| Divide to millicode | 29 gates and 3 flops (27 in release 1.0) | CONTROL bit 1, the status code, the divide start, the CONTROL decode and read-back, and the port and access registers of `csr_wdata[1]` with its input buffer and, since release 1.1, two spare buffers that delay it for hold |
 
 A divide reads CONTROL bit 1 once, in its operand stage. `doc/interface.rst` gives the rule at the ports. With *Q*
 the `service_clk` edge that first samples `csr_req` high and *W* the first `clk` edge after *Q* + 1, a divide that
