@@ -281,9 +281,13 @@ image: $(IMAGE_ODB)
 	echo 'read_db $(IMAGE_ODB); write_def build/pdu_image.def' | openroad -no_init -exit
 	klayout -zz -rd def_file=build/pdu_image.def -rd png_file=build/pdu_layout.png -r flow/image.py
 
+# CI skips the flow's timing reports after the floorplan and placement steps
+# (SKIP_REPORT_METRICS), which only write report files and take up to 100 s
+# each. Every database from the floorplan on keeps the checksum that the flow
+# logs in a full run (3_5_place_dp.odb 98c1033217 in runs r19 and r21)
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory place; status=$$?; \
+	$(MAKE) --no-print-directory place SKIP_REPORT_METRICS=1; status=$$?; \
 	echo "flow through placement took $$(( $$(date +%s) - start )) s"; exit $$status
 
 clean-flow:
