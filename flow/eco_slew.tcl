@@ -15,6 +15,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# the repair may use only the cells that the flow's own stages use. in the
+# stage's first whole run (on r20's routed database, runs/r21_release11.rst)
+# it lacked this line, buffered long wires with HB1xp67 hold cells and left
+# 57 pins over the limit
+set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set ::dbu_per_um [$block getDbUnitsPerMicron]
