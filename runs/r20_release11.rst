@@ -39,4 +39,6 @@ pass. The slew repair stage then found r19's 65 pins over the limit, inserted 14
 every net again on its guides, with 28,904 violations after the first pass and 5,219 after the second, where the
 flow's own detailed route had 28,812 and 5,608 and then reached none after its eighth.
 
-This record was written while the run was in that stage. Its outcome is not recorded here.
+This record was first written while the run was in that stage. The run was then stopped there, with every other
+run, before the stage's routing ended. Its database was taken up by hand with the same stage and fails that stage's
+check: 57 pins over the slew limit, from buffers that the flow never uses (``runs/r21_release11.rst``).

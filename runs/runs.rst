@@ -194,13 +194,32 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 58,934 cells synthesized, 7,603.7 um\ :sup:`2` of cells, 51.98% of core less keep-out
    * - r20
      - clone of 864a00c with an empty build, fast-forwarded to 67bdd4d while it ran, ``make release``
-     - in the slew repair stage when recorded
-     - not yet read
-     - not yet read
-     - not yet read
+     - stopped in the slew repair stage's routing; that stage then continued by hand (r21) and failed its check
+     - not read
+     - not read
+     - not read
      - 0
-     - not yet read
+     - not read
      - as r19 up to detailed routing, 14 buffers more
+   * - r21
+     - 7c10972, clean checkout, ``make release``; r20's stage continued by hand; 3a3297d's stage on r21's database
+     - stopped at the slew repair. r20's stage failed its check (57 pins, HB1xp67 buffers), and 3a3297d's stage on
+       r21's routing failed it too (14 pins on one net of 101 loads whose new route was slower)
+     - +3.73 after 3a3297d's repair (flow's extraction, not sign-off)
+     - not read
+     - +9.44 after 3a3297d's repair (not sign-off)
+     - 0
+     - 0 router violations in each detailed route
+     - as r19 up to detailed routing; 51.99% after 3a3297d's repair
+   * - r22
+     - 3a3297d, clean checkout, ``make release``
+     - stopped in detailed routing, as its slew repair would repeat r21's test
+     - not read
+     - not read
+     - not read
+     - 0
+     - 28,812 after the first pass, as r21
+     - as r21
 
 Records
 -------
@@ -222,4 +241,7 @@ Records
   outline, and the staging registers' load enable.
 - ``r19_route_release11.rst``: release 1.1 routed and signed off, the slew miss on one net, the slew repair stage on
   the routed wires, and revision B's hold at ``csr_wdata[1]``.
-- ``r20_release11.rst``: the release run of release 1.1, fast-forwarded while it ran; written while it ran.
+- ``r20_release11.rst``: the release run of release 1.1, fast-forwarded while it ran, stopped in the slew repair.
+- ``r21_release11.rst``: a release run of release 1.1 stopped at the slew repair; that stage's first whole run on
+  r20's database, which buffered with cells that the flow never uses, and its fixed version on r21's database, where
+  a net of 101 loads came out of the new route slower; and r22, stopped for that reason.
