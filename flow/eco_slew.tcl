@@ -4,8 +4,9 @@
 # 1.1's first routed layout the 107 loads of one buffer of the divider's
 # release select saw 0.36 ns at SS (the limit is 0.32), with 111 ps of wire
 # delay. this stage repairs slew on the extracted wires, places only the new
-# and resized cells, routes the design again on its guides, and fails on any
-# routing violation and unless a new extraction is within the limit. it runs between detailed
+# and resized cells, routes the design again on its guides but for the nets
+# with many loads that the repair left alone, and fails on any routing
+# violation and unless a new extraction is within the limit. it runs between detailed
 # routing and fill, and rewrites 5_2_route.odb.
 # it runs in three sessions (PDU_ECO_STEP): extract, repair, and check with
 # an extraction of the result. in a first version that extracted and repaired
@@ -134,21 +135,38 @@ foreach net [$block getNets] {
 utl::info FLW 904 "$rerouted nets are new or have changed pins"
 global_route -end_incremental
 
-# every net is then routed again on its guides, as in the flow's detailed
-# route. two narrower versions failed on r19's routed database: with only the
-# changed nets routed again, the new buffers' nets could not get past the
-# fixed wires of their neighbours (427 violations after 64 passes), and with
-# their 14,748 neighbours routed as well, 17,333 violations stayed after 8
-# passes.
+# the other nets are then routed again on their guides, as in the flow's
+# detailed route, except the unchanged nets with more than PDU_ECO_KEEP_PINS
+# pins, which keep their wires. a long net with many loads can come out of a
+# new route much slower: with every net routed again (r21's record), a buffer's
+# 101 loads went from 0.27 to 0.33 ns although its length stayed within 1%,
+# since its tree took another shape. with the nets of more than 24 pins kept,
+# the router stopped on DRT-1231 at the scan enable pin of u_div.divisor[62],
+# whose net has 26 pins, and its retry started from the broken first attempt,
+# so the bound is above that net. two narrower versions failed on r19's
+# routed database: with only the changed nets routed again, the new buffers'
+# nets could not get past the fixed wires of their neighbours (427 violations
+# after 64 passes), and with their 14,748 neighbours routed as well, 17,333
+# violations stayed after 8 passes.
+source [file dirname [info script]]/eco_route.tcl
+set kept {}
 foreach net [$block getNets] {
-  if {[routed_net $net]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  if {![routed_net $net]} {
+    continue
+  }
+  set name [$net getName]
+  if {[$net getITermCount] > $::env(PDU_ECO_KEEP_PINS) && [dict exists $pins_before $name]
+      && [dict get $pins_before $name] eq [net_pins $net]} {
+    lappend kept $net
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt -droute_end_iter 64 -verbose 1
+utl::info FLW 905 "[llength $kept] unchanged nets with more than $::env(PDU_ECO_KEEP_PINS) pins keep their wires"
+eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_slew_repair.log $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt
 if {![design_is_routed]} {
   error "design has unrouted nets after the slew repair"
 }

@@ -11,3 +11,5 @@ export POST_FINAL_REPORT_TCL = flow/final_timing.tcl
 # limit: the extraction is the final one, so the margin only covers the wires
 # that the repair itself adds
 export PDU_ECO_SLEW_MARGIN = 10
+# the unchanged nets with more pins than this keep their routed wires there
+export PDU_ECO_KEEP_PINS = 32

@@ -1,5 +1,5 @@
-r21: release run of release 1.1, stopped in the slew repair stage
-=================================================================
+r21: release run of release 1.1, stopped in the slew repair stage, and that stage's tests
+=========================================================================================
 
 r21 ran ``make release`` from a clean clone of commit 7c10972, with an empty ``build/``, an empty ``HOME`` (``env
 -i`` with ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` alone) and 8 threads. It was stopped after 124
@@ -59,6 +59,35 @@ median of 1.00 and a largest value of 1.18 (``net8113``, 52 pins, 0.204 to 0.241
 alone. Routing every net again therefore leaves a net with many loads near the limit at the mercy of its new tree.
 Utilization on the repaired database was 51.99% (12,263.5 um\ :sup:`2`), 2.4 um\ :sup:`2` below the layout check's
 bound.
+
+Keeping the wires of nets with many loads
+-----------------------------------------
+
+The stage then kept the wires of every unchanged net with more pins than a bound (``PDU_ECO_KEEP_PINS``), and
+routed the others again on their guides; ``flow/eco_route.tcl`` clears the kept nets' guides so that the router
+leaves them as they are, and opens a net again on DRT-1231. Two bounds ran side by side on r21's routed database,
+8 threads each:
+
+- more than 24 pins, 672 nets kept; more than 8 pins, 3,602 nets kept. Both repairs were r21's test's (the same
+  14 buffers in 18 nets).
+- Both routes stopped near the end of the first pass on DRT-1231, ``Pin u_div.divisor\[62\]$_DFFE_PP_/SE does not
+  have access point``, the pin on which r19's narrower versions had stopped. That scan enable net has 26 pins, so
+  both bounds kept it. The retry opened it and ran the router again, but on the first attempt's unfinished wires:
+  with more than 24 pins kept, the second attempt's first pass started from the first attempt's 23,726 violations
+  and had reached 47,216 at 80%, as in r19's third version, which stalled at 17,333. Both were stopped there.
+
+The bound is therefore 32 pins, above that net. With it, on r21's routed database and extraction, 8 threads:
+
+- repair: the same 14 buffers in 18 nets; 418 unchanged nets with more than 32 pins kept their wires, ``net8013``
+  among them. The router's violations after each pass were 32,121, 4,091, 2,608, 319, 68, 24, 19, 19 and 0, with
+  no DRT-1231. The step took 62 minutes, beside CI for its first 22.
+- check, on a new extraction: **0 pins over the slew limit, 0 over the capacitance limit**. Worst setup slack
+  +1.47 ps at SS and hold +9.25 ps, in the flow's extraction and constraints, where r21's routing before the
+  repair gave +2.52 and +9.02 and r19's sign-off of that routing gave +9.3 and +0.4 (the sign-off's hold is at FF
+  with its own uncertainty). Utilization 51.99% (12,263.5 um\ :sup:`2`), 2.4 um\ :sup:`2` below the bound.
+
+This is the stage as committed with this record. Neither the sign-off nor revision B has run on its result, and no
+release run has yet passed it.
 
 Not run
 -------

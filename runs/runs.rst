@@ -204,13 +204,14 @@ macro has a typical view only, so every path through it is an estimate as well.
    * - r21
      - 7c10972, clean checkout, ``make release``; r20's stage continued by hand; 3a3297d's stage on r21's database
      - stopped at the slew repair. r20's stage failed its check (57 pins, HB1xp67 buffers), and 3a3297d's stage on
-       r21's routing failed it too (14 pins on one net of 101 loads whose new route was slower)
-     - +3.73 after 3a3297d's repair (flow's extraction, not sign-off)
+       r21's routing failed it too (14 pins on one net of 101 loads whose new route was slower). The stage that
+       keeps the wires of nets with more than 32 pins passed its check on r21's routing (0 pins over)
+     - +1.47 after the last repair (flow's extraction, not sign-off)
      - not read
-     - +9.44 after 3a3297d's repair (not sign-off)
+     - +9.25 after the last repair (not sign-off)
      - 0
-     - 0 router violations in each detailed route
-     - as r19 up to detailed routing; 51.99% after 3a3297d's repair
+     - 0 router violations in each finished detailed route
+     - as r19 up to detailed routing; 51.99% after the repair
    * - r22
      - 3a3297d, clean checkout, ``make release``
      - stopped in detailed routing, as its slew repair would repeat r21's test

@@ -21,9 +21,9 @@ Release 1.1 holds it for 16, as the requirements give at `MUL_DIGITS` = 2. The R
 alone, and the outline, macros, pins, power grid and clock structure are release 1.0's. The RTL is commit f387d24
 (`runs/r18_rtl_release11.rst`). Run r19 (`runs/r19_route_release11.rst`, commit 7c8dc99) built it to GDS from a clean checkout and
 signed it off: every check passed but slew, on one routed net that the repair at global route had judged within
-its margin. The flow has since gained a slew repair stage on the routed database (`flow/eco_slew.tcl`), and release
-1.1 is not yet declared: the figures of release 1.1 below are r19's, before that stage, and the release run is
-still to pass.
+its margin. The flow has since gained a slew repair stage on the routed database (`flow/eco_slew.tcl`). Release
+1.1 is not yet declared: no release run has yet passed that stage (`runs/r21_release11.rst`), the figures of release
+1.1 below are r19's, before that stage, and `signoff/pending` lists what they miss.
 
 | Target | Specification | Release 1.1, revision A (r19) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
 |---|---|---|---|---|---|
@@ -101,18 +101,27 @@ utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulat
 four-state simulation, and for revision B the GDS comparison with revision A.
 
 In release 1.1, r19's revision A passed every check of that list but slew (`runs/r19_route_release11.rst`), and
-every own check on its final layout. `signoff/pending` is empty, because the release run of the current flow, with
-its slew repair stage, is to show the slew met; until that run has passed, slew is open.
+every own check on its final layout. Revision B, made on r19's layout, passed all but slew (revision A's net) and
+hold at FF (-3.5 ps at the new port register of `csr_wdata[1]`). `signoff/pending` lists those three items. A
+release run needs the list empty, since a row under which nothing fails must be removed (`signoff help`), so the
+commit of the next release run removes the rows.
 
 The hand-off views of both revisions (GDS, LEF, netlist, and for SS, TT and FF the SPEF, a Liberty model and a
 standalone SDC of each mode) were timed alone in a bare `sta` session against the release run's sign-off slacks
 (`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
-- Release 1.1 is not declared. r19 failed the slew limit on one net (0.361 ns against 0.32), and the slew repair
-  stage added since (`flow/eco_slew.tcl`) has not yet run to its end in a whole flow: the release run r20
-  (`runs/r20_release11.rst`) was in that stage when this was written, and its outcome is not recorded. Revision B, the GDS comparison and the
-  hand-off views have not yet been made on release 1.1's layout.
+- Release 1.1 is not declared. r19 failed the slew limit on one net (0.361 ns against 0.32). The slew repair stage
+  added since (`flow/eco_slew.tcl`) failed its own check in its first two whole runs (`runs/r21_release11.rst`):
+  with buffers that the flow never uses (HB1xp67), and then, with every net routed again, on a net of 101 loads
+  that it had left at 0.27 ns and whose new route reached 0.335 ns. Its present version keeps the wires of the
+  unchanged nets with more than 32 pins; on r21's routed database it reached 0 router violations and 0 pins over
+  the slew limit, with +1.47 ps of setup slack in the flow's own extraction. No release run has passed it yet, so
+  no sign-off has judged it, and revision B, the GDS comparison and the hand-off views are still to be made on
+  release 1.1's final layout (revision B was made and signed off on r19's layout only, above).
+- The release runs r21 and r22 were stopped when the stage's tests failed, so no release run has reached a
+  sign-off in release 1.1.
+- CI is not yet shown within 20 minutes on release 1.1's RTL: 22.3 minutes beside a detailed route (above).
 - Release 1.1 keeps release 1.0's outline at 51.98% of the core less the keep-out, against the layout check's upper
   bound of 52%, so 4 um<sup>2</sup> of cells separate it from that bound (r19).
 - The design is 10.5% over its planned size: 53,041 logic cells at `MUL_DIGITS` = 2 against about 48,000. The
@@ -167,9 +176,13 @@ through placement (`make ci-flow`), and after placement the place and floorplan 
 scan shift simulation and their bad cases. Beside the flow it also runs the model's self-test, the four-state
 simulation and the bad cases of the floorplan check, the four-state simulation, the bench's source rule and
 revision B's vectors, and the bad cases of the bench's checks of overlapping multiplies and its bound assertions. It
-installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. On a
-clean clone of commit 17080e5, with a release run's detailed routing beside it, CI passed its 15 steps in 28.4
-minutes (1,703 s); alone, on commit ab5c13b, it took 15.8 minutes.
+installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. CI's
+flow skips the flow's timing reports after the floorplan and placement steps, which only write report files: every
+database from the floorplan on keeps the checksum of a full run's. On a clean clone of commit 1f6b38d, with an
+8-thread detailed route beside it, CI passed its 15 steps in 22.3 minutes (1,339 s), of which the flow through
+placement took 19.8; beside a release run's placement the same flow took 16.6 minutes (998 s). CI of commit 7c10972,
+before the reports were skipped, took 22.9 minutes (1,375 s). Its time alone since then has not been measured; on
+release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 
 | Target | What it does |
 |---|---|
