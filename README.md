@@ -121,8 +121,8 @@ Open:
   release 1.1's final layout (revision B was made and signed off on r19's layout only, above).
 - The release runs r21 and r22 were stopped when the stage's tests failed, so no release run has reached a
   sign-off in release 1.1.
-- CI takes 22.4 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
-  longest step, runs slower beside CI's other steps (above).
+- CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
+  longest step, still runs about 2 minutes slower beside CI's other steps than without them (above).
 - Release 1.1 keeps release 1.0's outline at 51.98% of the core less the keep-out, against the layout check's upper
   bound of 52%, so 4 um<sup>2</sup> of cells separate it from that bound (r19).
 - The design is 10.5% over its planned size: 53,041 logic cells at `MUL_DIGITS` = 2 against about 48,000. The
@@ -179,11 +179,12 @@ simulation and the bad cases of the floorplan check, the four-state simulation, 
 revision B's vectors, and the bad cases of the bench's checks of overlapping multiplies and its bound assertions. It
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. CI's
 flow skips the flow's timing reports after the floorplan and placement steps, which only write report files: every
-database from the floorplan on keeps the checksum of a full run's. On a clean clone of commit 2d07b85, with nothing else running, CI
-passed its 15 steps in 22.4 minutes (1,343 s), of which the flow through placement took 20.3 (1,217 s); beside a
-release run's placement, with the other CI steps not running, the same flow took 16.6 minutes (998 s), so CI's own
-steps beside the flow slow it. CI of commit 7c10972, before the reports were skipped, took 22.9 minutes (1,375 s);
-on release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
+database from the floorplan on keeps the checksum of a full run's. The steps beside the flow run at a lower priority. On a clean clone of
+commit c285699, with nothing else running, CI passed its 15 steps in 20.8 minutes (1,250 s), of which the flow
+through placement took 18.9 (1,134 s) and synthesis 5.2. Before that priority (commit 2d07b85) it took 22.4 minutes
+(1,343 s), with 20.3 for the flow. Beside a release run's placement, without CI's other steps, the same flow took
+16.6 minutes (998 s). CI of commit 7c10972, before the reports were skipped, took 22.9 minutes (1,375 s); on
+release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 
 | Target | What it does |
 |---|---|
