@@ -86,8 +86,30 @@ The bound is therefore 32 pins, above that net. With it, on r21's routed databas
   repair gave +2.52 and +9.02 and r19's sign-off of that routing gave +9.3 and +0.4 (the sign-off's hold is at FF
   with its own uncertainty). Utilization 51.99% (12,263.5 um\ :sup:`2`), 2.4 um\ :sup:`2` below the bound.
 
-This is the stage as committed with this record. Neither the sign-off nor revision B has run on its result, and no
-release run has yet passed it.
+This is the stage as committed with this record (2d07b85). The flow's fill, final report and GDS steps then ran on
+its result in the same folder, and ``signoff run signoff/pdu.toml --only slack,electrical -D results=...`` judged
+that GDS and database:
+
+::
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/slew/*: nothing fails under the pending row pdu:electrical:slew/*: remove the row
+    PASS  slack        36 of 36 items passed
+
+Every slew and capacitance item passed in both modes at SS, TT and FF, worst ``_102462_/A2`` at 0.297 ns at SS
+and ``_075843_/C`` (on ``net8013``) at 0.299 ns at FF, against 0.32. The one failure is the pending row for r19's
+slew miss, which has nothing left to cover on this layout. Setup slack at SS was +8.95 ps
+(``u_mul.staged_multiplicand[12]`` to ``u_adder.incremented_e2[93]``; r19 +9.3), TT +293.7, FF +375.1; hold at FF
++0.36 ps (``load_valid`` to ``u_operand.load_valid_port``; r19 +0.4), in both modes. These are figures of a partial
+sign-off on a database made by hand, not of a release run: the other checks did not run on it.
+
+Revision B was then made on that final database in the same folder, with ``eco/revb.tcl`` of 2d07b85 (31 spare
+gates and the three spare flops, 74 nets routed again, router violations 221, 19, 18 and 0) and the flow's final
+report, and ``signoff run signoff/pdu_revb.toml --only slack,electrical`` judged it: every slack, slew and
+capacitance item passed, and the only failures were its two pending rows (slew, and hold at ``csr_wdata[1]``),
+which had nothing left to cover. Setup slack at SS +8.92 ps, hold at FF +0.36 ps on ``load_valid`` as in revision
+A, so the two new buffers put ``csr_wdata[1]``'s port register above that (r19: -3.5 ps). Revision B's equivalence,
+frozen and GDS checks did not run on it.
 
 Not run
 -------

@@ -116,9 +116,12 @@ Open:
   with buffers that the flow never uses (HB1xp67), and then, with every net routed again, on a net of 101 loads
   that it had left at 0.27 ns and whose new route reached 0.335 ns. Its present version keeps the wires of the
   unchanged nets with more than 32 pins; on r21's routed database it reached 0 router violations and 0 pins over
-  the slew limit, with +1.47 ps of setup slack in the flow's own extraction. No release run has passed it yet, so
-  no sign-off has judged it, and revision B, the GDS comparison and the hand-off views are still to be made on
-  release 1.1's final layout (revision B was made and signed off on r19's layout only, above).
+  the slew limit. On that result, taken by hand to GDS, `signoff --only slack,electrical` passed every slack, slew
+  and capacitance item (setup +8.95 ps at SS, hold +0.36 ps at FF, slew 0.297 ns at SS), failing only on the
+  pending row, which had nothing left to cover. Revision B made on that layout with the two new hold buffers passed
+  the same two checks (hold +0.36 ps at FF, not at `csr_wdata[1]`). No release run has passed the stage yet, so
+  the other checks have not judged either revision of that layout, and the GDS comparison and the hand-off views
+  are still to be made on release 1.1 by a release run.
 - The release runs r21 and r22 were stopped when the stage's tests failed, so no release run has reached a
   sign-off in release 1.1.
 - CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
