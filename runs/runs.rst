@@ -206,9 +206,10 @@ macro has a typical view only, so every path through it is an estimate as well.
      - stopped at the slew repair. r20's stage failed its check (57 pins, HB1xp67 buffers), and 3a3297d's stage on
        r21's routing failed it too (14 pins on one net of 101 loads whose new route was slower). The stage that
        keeps the wires of nets with more than 32 pins passed its check on r21's routing (0 pins over)
-     - +1.47 after the last repair (flow's extraction, not sign-off)
+     - +1.47 after the last repair (flow's extraction); +8.95 in ``signoff --only slack,electrical`` of that result
+       taken by hand to GDS (pass), revision B on it +8.92 (pass)
      - not read
-     - +9.25 after the last repair (not sign-off)
+     - +9.25 after the last repair (flow's); +0.36 at FF in that partial sign-off, both revisions
      - 0
      - 0 router violations in each finished detailed route
      - as r19 up to detailed routing; 51.99% after the repair
