@@ -600,6 +600,51 @@ bench-assertions-bad:
 	grep -q '^FAIL +test=longops: .*held multiplier result taken before its final add' \
 		$(OWN_CHECKS)/bench_assertions_bad/check.log
 
+# issue_ready across core resets, with an operation offered at every edge: on both revisions and at one multiplier
+# digit a cycle. A failing run exits with status 0, so its log decides.
+CORE_RESET = $(OWN_CHECKS)/core_reset
+CORE_RESET_TB = tb/pdu_core_reset_tb.sv
+
+# the bench $(2) on the RTL in $(1)/rtl, its log in $(1)/run.log
+define core_reset_run
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique --top-module pdu_core_reset_tb -j 4 \
+		--Mdir $(1)/obj -o bench $(1)/rtl/pdu_pkg.sv $$(ls $(1)/rtl/*.sv | grep -v '/pdu_pkg\.sv$$') \
+		sim/fakeregfile_128x64.sv $(2) > $(1)/build.log
+	-$(1)/obj/bench > $(1)/run.log 2>&1
+	grep -E '^(core resets|BENCH)|%Error' $(1)/run.log | sed 's#^#$(notdir $(1)): #'
+endef
+
+.PHONY: bench-core-reset bench-core-reset-bad
+bench-core-reset: $(REVB)/design.json
+	rm -rf $(CORE_RESET)
+	mkdir -p $(CORE_RESET)/reva $(CORE_RESET)/revb
+	cp -r $(RTL_DIR) $(CORE_RESET)/reva/rtl
+	cp -r $(REVB)/rtl $(CORE_RESET)/revb/rtl
+	$(call rtl_copy,$(CORE_RESET)/mul_digits_1,)
+	sed -i 's/parameter int MUL_DIGITS = 2/parameter int MUL_DIGITS = 1/' $(CORE_RESET)/mul_digits_1/rtl/pdu.sv
+	grep -q 'parameter int MUL_DIGITS = 1' $(CORE_RESET)/mul_digits_1/rtl/pdu.sv
+	for copy in reva revb mul_digits_1; do \
+		$(MAKE) --no-print-directory core-reset-run CORE_RESET_COPY=$(CORE_RESET)/$$copy || exit 1; \
+	done
+	for copy in reva revb mul_digits_1; do \
+		grep -q '^BENCH PASS' $(CORE_RESET)/$$copy/run.log && ! grep -qE '^BENCH FAIL|%Error' $(CORE_RESET)/$$copy/run.log \
+			|| { echo "FAIL $$copy"; exit 1; }; \
+	done
+
+.PHONY: core-reset-run
+core-reset-run:
+	$(call core_reset_run,$(CORE_RESET_COPY),$(CORE_RESET_TB))
+
+# the ready register alone drives issue_ready, as before the port was gated
+# with the reset, so an operation is taken at edge r + 2
+bench-core-reset-bad:
+	$(call rtl_copy,$(CORE_RESET)_bad,tests/cases/core_reset/ready_before_reset.patch)
+	$(call core_reset_run,$(CORE_RESET)_bad,$(CORE_RESET_TB))
+	! grep -q '^BENCH PASS' $(CORE_RESET)_bad/run.log
+	grep -m 1 -E '^BENCH FAIL|%Error' $(CORE_RESET)_bad/run.log | \
+		grep -qE '^BENCH FAIL: issue_ready high at edge r \+ 2, while the core side is in reset'
+
 # sign-off
 # every stage to GDS, the whole command, then the own checks on the final
 # layout. an own check that fails is open when signoff/pending lists its key,

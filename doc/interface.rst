@@ -45,7 +45,7 @@ Issue link
      - west
      - ``clk``
      - 480 ps
-     - the unit takes the offered operation at this edge (from a flop)
+     - the unit takes the offered operation at this edge (from a flop, and low while the core side is in reset)
    * - ``issue_opcode``
      - 4
      - in
@@ -662,12 +662,12 @@ it falls) and *s* the first edge at which it captures ``rst_n`` high again. The 
    * - Port
      - Behaviour
    * - ``issue_ready``
-     - low from edge *r* + 3 to edge *s* + 2, and high again at *s* + 3. Operations accepted at edges up to
-       *r* + 2 are either completed normally or dropped.
+     - low from edge *r* + 2 to edge *s* + 2, and high again at *s* + 3. Operations accepted at edges up to
+       *r* + 1 are either completed normally or dropped.
    * - ``load_valid``
-     - ignored from edge *r* + 3 to edge *s* + 2, and taken again from edge *s* + 3
+     - ignored from edge *r* + 2 to edge *s* + 2, and taken again from edge *s* + 3
    * - ``complete_valid``, ``store_valid``
-     - may be high, with correct contents, for operations accepted before the reset up to edge *r* + 2.
+     - may be high, with correct contents, for operations accepted before the reset up to edge *r* + 1.
        Low from edge *r* + 3 until operations accepted after the reset complete.
    * - register port
      - accesses are held off while the core side is in reset (see below)

@@ -120,7 +120,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
  
    input  logic issue_valid,
    output logic issue_ready,
-@@ -554,7 +555,7 @@
+@@ -560,7 +561,7 @@
  
    assign data_exception = (r2_reads_a && invalid_a) || (r2_reads_b && invalid_b) || (r2_reads_c && invalid_c);
    assign mul_start = r2_valid && r2_mul && !data_exception;
@@ -129,7 +129,7 @@ diff -ru a/rtl/pdu_issue.sv b/rtl/pdu_issue.sv
    assign mul_high = r2_alternate;
    assign div_remainder = r2_alternate;
    assign short_complete = r2_valid && !r2_store && !mul_start && !div_start;
-@@ -564,6 +565,8 @@
+@@ -570,6 +571,8 @@
        short_status = ST_OPERATION;
      end else if (data_exception) begin
        short_status = ST_DATA;

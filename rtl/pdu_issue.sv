@@ -110,19 +110,25 @@ module pdu_issue
 
   // ready and its copy for the accepting edge
   logic ready_next;
+  logic ready_register;
   logic ready_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      issue_ready <= 1'b0;
+      ready_register <= 1'b0;
       ready_seen <= 1'b0;
     end else begin
       active <= 1'b1;
-      issue_ready <= ready_next;
-      ready_seen <= issue_ready;
+      ready_register <= ready_next;
+      ready_seen <= ready_register;
     end
   end
+
+  // the register was loaded before the reset reached it, so the reset also
+  // takes the port low. an operation offered at the first edge of a reset
+  // then stays with the core.
+  assign issue_ready = ready_register && !rst;
 
   // decode
   logic accepted;
@@ -386,7 +392,7 @@ module pdu_issue
     end
   end
 
-  assign ready_next = !hold_issue && entries_next + 3'(issue_ready) < 3'd2 && !inject_now && !grant_mul && !grant_div;
+  assign ready_next = !hold_issue && entries_next + 3'(ready_register) < 3'd2 && !inject_now && !grant_mul && !grant_div;
 
   // plans for slot x + 2, then the slot itself
   always_ff @(posedge clk) begin

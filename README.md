@@ -23,7 +23,8 @@ alone, and the outline, macros, pins, power grid and clock structure are release
 signed it off: every check passed but slew, on one routed net that the repair at global route had judged within
 its margin. The flow has since gained a slew repair stage on the routed database (`flow/eco_slew.tcl`). Release
 1.1 is not yet declared: no release run has yet passed that stage (`runs/r21_release11.rst`), the figures of release
-1.1 below are r19's, before that stage, and `signoff/pending` lists what they miss.
+1.1 below are r19's, before that stage. The RTL has since changed once more, so that `issue_ready` is low at the
+first edge of a core reset (`tb/pdu_core_reset_tb.sv`), and release 1.1's layout is being rebuilt from it.
 
 | Target | Specification | Release 1.1, revision A (r19) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
 |---|---|---|---|---|---|
@@ -102,9 +103,8 @@ four-state simulation, and for revision B the GDS comparison with revision A.
 
 In release 1.1, r19's revision A passed every check of that list but slew (`runs/r19_route_release11.rst`), and
 every own check on its final layout. Revision B, made on r19's layout, passed all but slew (revision A's net) and
-hold at FF (-3.5 ps at the new port register of `csr_wdata[1]`). `signoff/pending` lists those three items. A
-release run needs the list empty, since a row under which nothing fails must be removed (`signoff help`), so the
-commit of the next release run removes the rows.
+hold at FF (-3.5 ps at the new port register of `csr_wdata[1]`). `signoff/pending` is empty, because a release
+run allows no open item and a row under which nothing fails must be removed (`signoff help`).
 
 The hand-off views of both revisions (GDS, LEF, netlist, and for SS, TT and FF the SPEF, a Liberty model and a
 standalone SDC of each mode) were timed alone in a bare `sta` session against the release run's sign-off slacks
@@ -208,6 +208,7 @@ release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 | `make scan-shift-sim`, `make four-state-sim` | the own scan and four-state simulations |
 | `make bench-rule-bad` and every `-bad` target | shows the check failing on a bad input |
 | `make bench-assertions` | the bench with its bound assertions, on the runs of the extra bench and the overlap run |
+| `make bench-core-reset` | `tb/pdu_core_reset_tb.sv`: an operation offered at every edge across nine core resets, on both revisions and at `MUL_DIGITS` = 1; it fails where `issue_ready` is high while the core side is in reset |
 | `make bench-release10` | release 1.0's bench on the current RTL, which it must fail in its early-completion sweep alone (needs commit 1a7a56b in the clone; outside CI) |
 | `make bench-mul-digits-1` | the bench on a copy of the RTL with `MUL_DIGITS` = 1 (outside CI; it fails, see open items) |
 | `make mul-paths` | worst setup slack at SS between the multiplier's register groups on the placed database, and the accumulate loop's worst path |
@@ -225,7 +226,7 @@ release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `pdu.sv` is the top |
 | `sim/` | two-port model of the register-file macro |
-| `tb/` | self-checking top-level bench, and the bound assertions that an extra bench adds under coverage and mutants |
+| `tb/` | self-checking top-level bench, the bound assertions that an extra bench adds under coverage and mutants, and the core reset bench |
 | `model/` | reference model of both revisions and the generator of `tests/cases/ops.hex` and `ops_revb.hex` |
 | `flow/` | ORFS settings, constraints by mode, floorplan generator and hooks, the ECO's detailed route |
 | `eco/` | revision B: the RTL and bench patch, the spare-cell ECO script and its path report |
