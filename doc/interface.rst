@@ -390,10 +390,12 @@ completion.
      - Completion
    * - MUL, MULH (``MUL_DIGITS`` = 2)
      - *s* + 25
+   * - MUL, MULH (``MUL_DIGITS`` = 1)
+     - *s* + 40
    * - DIV, REM
      - *s* + 70, or *s* + 71 when a multiply's result took the write-back slot first
 
-The multiplier's occupancy is 16 edges and the divider's 64. A long operation accepted at *t* starts at once when
+The multiplier's occupancy is 16 edges (31 at ``MUL_DIGITS`` = 1) and the divider's 64. A long operation accepted at *t* starts at once when
 all of these hold:
 
 * no earlier operation of its unit waits in the queue,
@@ -523,13 +525,16 @@ STATUS
      - ``write_conflict``
      - read, write 1 to clear
      - 0
-     - set when a result and a load return wrote one register at one edge, and kept until cleared
+     - set when a result and a load return wrote one register at one edge, and kept until cleared. The bit is set
+       at the edge of the two writes, and a read done at that edge returns it as it was before.
    * - 1
      - ``idle``
      - read
      - 1
      - no accepted operation in the pipeline, in the store register or in the queue, and no long unit running
-       or holding a result. Loads are not counted.
+       or holding a result. Loads are not counted. A read done at edge *A* returns the state after edge *A* - 1,
+       so an operation accepted at *t* reads as busy for accesses from *t* + 1 to the edge at which its
+       completion or ``store_valid`` is sampled.
    * - 31:2
      -
      - read
@@ -646,7 +651,8 @@ Resets at the ports
 
 Each reset may be applied alone, in any phase of traffic on either side, and the two may overlap in any order.
 ``rst_n`` must stay low for at least four ``clk`` cycles and ``service_rst_n`` for at least four ``service_clk``
-cycles. Both clocks run during a reset.
+cycles. Both clocks run during a reset. Outside a service reset, ``service_clk`` may stop at any time. The register
+port resumes when it restarts, and the ``clk`` links do not depend on it.
 
 Core reset
 ~~~~~~~~~~
@@ -825,7 +831,8 @@ Full queue
 
 The queue holds two accepted long operations that wait for their unit. ``issue_ready`` is high at an edge only if
 the queue has room for a long operation at that edge and at the edge before it, because it is decided before the
-operation accepted at the previous edge is decoded. With no operation waiting it stays high, with one waiting it is
+operation accepted at the previous edge is decoded. An entry is free from the edge after the start slot of its
+operation. With no operation waiting it stays high, with one waiting it is
 high at most at every other edge, and with two waiting it is low. No accepted operation is lost or reordered
 within its unit. A long operation waits in the queue until its unit can take it (see Transfers), and single-cycle
 operations accepted after it complete before it.
@@ -868,8 +875,9 @@ A service reset alone ends the handshake on both sides:
    * - Phase at reset
      - Outcome
    * - 1
-     - No acknowledge is given for the request. A write is done in whole or not at all, depending on whether the
-       ``clk`` side had seen the request.
+     - No acknowledge is given for the request, except that one that the ``clk`` side had already raised can still
+       rise before the fifth ``service_clk`` edge after ``service_rst_n`` falls. A write is done in whole or not at
+       all, depending on whether the ``clk`` side had seen the request.
    * - 2, 3
      - ``csr_ack`` drops. A write done in the handshake is kept.
    * - 4

@@ -409,9 +409,10 @@ accepted at *t* is decoded in the cycle after *t*, and the sequencer then decide
 own slot only if no start of its unit is committed, no earlier operation waits for that unit and the unit's start
 count allows it (see Write-back slots). Otherwise it enters a two-entry queue (decoded fields and register numbers).
 A committed start counts as a start even when its operation then completes early (see Early completions).
-``issue_ready`` is high at edge *k* only if the queue, counting every long operation accepted up to edge *k* - 2,
-has an entry free for each operation that can be accepted at edges *k* - 1 and *k*. It is therefore high at every
-edge with the queue empty, at most at every other edge while one entry waits, and low while both wait.
+``issue_ready`` is high at edge *k* only if the queue, counting every long operation accepted up to edge *k* - 2
+that has not yet started, has an entry free for each operation that can be accepted at edges *k* - 1 and *k*. It is
+therefore high at every edge with the queue empty, at most at every other edge while one entry waits, and low while
+both wait.
 
 A queued operation starts in an issue slot that the sequencer blanks by holding ``issue_ready`` low at that edge,
 decided one edge ahead. Its start is planned only while no other start of its unit is committed and the start count
