@@ -250,6 +250,34 @@ compare-gds-bad: $(RESULTS)/6_final.gds $(REVB_RESULTS)/6_final.gds
 	cat $(OWN_CHECKS)/compare_gds_bad/check.log
 	grep -q '^FAIL placement of' $(OWN_CHECKS)/compare_gds_bad/check.log
 
+# the spare gates that each change of revision B connects, at most 30 each
+RESPIN_ODB ?= $(REVB_RESULTS)/6_final.odb
+RESPIN_CHECK = openroad -python -exit scripts/respin_budget.py --base $(RESULTS)/6_final.odb
+
+.PHONY: respin-budget respin-budget-bad
+respin-budget: $(RESULTS)/6_final.odb $(RESPIN_ODB)
+	mkdir -p $(OWN_CHECKS)/respin_budget
+	$(RESPIN_CHECK) --respin $(RESPIN_ODB) > $(OWN_CHECKS)/respin_budget/check.log; \
+		status=$$?; grep -v '^\[' $(OWN_CHECKS)/respin_budget/check.log; exit $$status
+
+# spare buffers added ahead of the new port register of csr_wdata[1], one more
+# than the divide-to-millicode change has room for, must fail
+respin-budget-bad: $(RESULTS)/6_final.odb $(RESPIN_ODB)
+	rm -rf $(OWN_CHECKS)/respin_budget_bad
+	mkdir -p $(OWN_CHECKS)/respin_budget_bad
+	$(RESPIN_CHECK) --respin $(RESPIN_ODB) > $(OWN_CHECKS)/respin_budget_bad/base.log
+	gates=$$(sed -nE 's/^divide to millicode: ([0-9]+) spare gates.*/\1/p' $(OWN_CHECKS)/respin_budget_bad/base.log); \
+		test -n "$$gates" && \
+		openroad -python -exit tests/cases/respin_budget_bad/extra_buffers.py --odb $(RESPIN_ODB) \
+			--output $(OWN_CHECKS)/respin_budget_bad/bad.odb --count $$((31 - gates)) \
+			> $(OWN_CHECKS)/respin_budget_bad/mutate.log
+	grep -v '^\[' $(OWN_CHECKS)/respin_budget_bad/mutate.log
+	! $(RESPIN_CHECK) --respin $(OWN_CHECKS)/respin_budget_bad/bad.odb > $(OWN_CHECKS)/respin_budget_bad/check.log
+	rm $(OWN_CHECKS)/respin_budget_bad/bad.odb
+	grep -v '^\[' $(OWN_CHECKS)/respin_budget_bad/check.log
+	grep -q '^FAIL divide to millicode: 31 spare gates, above 30' $(OWN_CHECKS)/respin_budget_bad/check.log
+	test "$$(grep -c '^FAIL' $(OWN_CHECKS)/respin_budget_bad/check.log)" -eq 1
+
 # checks
 check-place: $(RESULTS)/3_place.odb
 	$(ORFS) run RUN_SCRIPT=flow/place_checks.tcl RUN_LOG_NAME_STEM=place_checks
@@ -700,7 +728,7 @@ revb-signoff: revb
 		grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' build/signoff_revb_run.log; \
 		$(MAKE) --no-print-directory final-checks FINAL_RESULTS=$(REVB_RESULTS) FINAL_PREFIX=revb- \
 			FOUR_STATE_RTL=$(REVB)/rtl BENCH_ASSERT_RTL=$(REVB)/rtl BENCH_ASSERT_TB=$(REVB)/tb \
-			FINAL_CHECKS="$(FINAL_CHECKS) compare-gds"; checks=$$?; \
+			FINAL_CHECKS="$(FINAL_CHECKS) compare-gds respin-budget"; checks=$$?; \
 		test $$verdict -eq 0 -a $$checks -eq 0
 
 final-checks:

@@ -197,9 +197,10 @@ release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 | `make signoff` | both revisions: `make signoff-reva`, with revision B's synthesis beside revision A's flow and its ECO beside revision A's sign-off, then `make revb-signoff` |
 | `make release` | `make signoff` under the release bars, then both revisions' views and their standalone timing check, side by side |
 | `make signoff-reva` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
-| `make revb`, `make revb-synth`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks and the GDS comparison |
+| `make revb`, `make revb-synth`, `make revb-signoff` | revision B: the patched RTL and its synthesis, the ECO on revision A's final database, final report and GDS; then its whole `signoff run`, the own checks, the GDS comparison and the respin budget |
 | `make revb-paths` | setup and hold of the worst path through each net that revision B made |
 | `make compare-gds` | the two revisions' GDS differ only in metal and via layers from M1 up |
+| `make respin-budget` | the spare gates that each of revision B's changes connects (at most 30) and the spare flops beside them, counted from the two final databases |
 | `make views`, `make revb-views` | hand-off views in `build/views` and `build/views_revb`: GDS, abstract LEF, netlist, and for each of SS, TT and FF a SPEF, a Liberty model (without the ports' driving cell) and standalone constraints of each mode |
 | `make views-check`, `make revb-views-check` | the views timed alone against the sign-off report's slacks (`SIGNOFF_OUT=` names another sign-off folder) |
 | `make check-place`, `make check-floorplan` | constraints, macros, supplies, floorplan and scan targets on the placed design |
