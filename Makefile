@@ -19,7 +19,7 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc f
 FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc
-ROUTE_INPUTS = flow/route.mk flow/grt_margins.tcl flow/eco_slew.tcl flow/eco_route.tcl
+ROUTE_INPUTS = flow/route.mk flow/grt_margins.tcl flow/eco_repair.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
 .PHONY: congestion-map density-map check model synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early image ci-flow \
@@ -105,12 +105,13 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-# the slew repair on the routed wires (flow/eco_slew.tcl) runs between
-# detailed routing and fill, and rewrites 5_2_route.odb
+# the slew, capacitance and setup repair on the routed wires
+# (flow/eco_repair.tcl) runs between detailed routing and fill, and rewrites
+# 5_2_route.odb
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
 	for step in extract repair check; do \
-		$(ORFS) run RUN_SCRIPT=flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_2_eco_slew_$$step PDU_ECO_STEP=$$step \
+		$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step PDU_ECO_STEP=$$step \
 			> /dev/null || exit 1; \
 	done
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

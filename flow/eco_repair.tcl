@@ -1,13 +1,17 @@
-# slew repair on the routed database, from its own extraction
+# electrical and setup repair on the routed database, from its own extraction
 # the repair at global route judges wires by the global route. a net with many
 # loads can come out of detailed routing slower than that estimate: in release
 # 1.1's first routed layout the 107 loads of one buffer of the divider's
 # release select saw 0.36 ns at SS (the limit is 0.32), with 111 ps of wire
-# delay. this stage repairs slew on the extracted wires, places only the new
-# and resized cells, routes the design again on its guides but for the nets
-# with many loads that the repair left alone, and fails on any routing
-# violation and unless a new extraction is within the limit. it runs between detailed
-# routing and fill, and rewrites 5_2_route.odb.
+# delay. in the layout of the repaired core reset (run r23) no pin was over the
+# slew limit, but two were over the capacitance limit and the divider's
+# remainder update missed setup by 6.5 ps at SS. this stage repairs slew,
+# capacitance and setup on the extracted wires, places only the new and
+# resized cells, routes the design again on its guides but for the nets with
+# many loads that the repair left alone, and fails on any routing violation
+# and unless a new extraction meets the slew, capacitance, setup and hold
+# limits. it runs between detailed routing and fill, and rewrites
+# 5_2_route.odb.
 # it runs in three sessions (PDU_ECO_STEP): extract, repair, and check with
 # an extraction of the result. in a first version that extracted and repaired
 # in one session, the detailed router then found the kept nets' wires broken
@@ -24,15 +28,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set ::dbu_per_um [$block getDbUnitsPerMicron]
-set spef $::env(OBJECTS_DIR)/5_2_eco_slew.spef
+set spef $::env(OBJECTS_DIR)/5_2_eco.spef
 
-proc slew_report {label} {
-  set count [sta::max_slew_violation_count]
-  utl::info FLW 901 "$label: $count pins over the slew limit,\
-    [sta::max_capacitance_violation_count] over the capacitance limit"
-  report_worst_slack -max
-  report_worst_slack -min
-  return $count
+# pins over the slew or capacitance limit, and the worst setup and hold slack
+# in ps over both corners
+proc limits_report {label} {
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  utl::info FLW 901 "$label: $slew pins over the slew limit, $capacitance over the capacitance limit,\
+    worst setup slack [format %.2f $setup] ps, worst hold slack [format %.2f $hold] ps"
+  return [list $slew $capacitance $setup $hold]
 }
 
 # the kit's rules hold one process corner, so one extraction serves both
@@ -54,11 +61,16 @@ switch $::env(PDU_ECO_STEP) {
     exit
   }
   check {
-    extract $::env(OBJECTS_DIR)/5_2_eco_slew_check.spef
-    read_extraction $::env(OBJECTS_DIR)/5_2_eco_slew_check.spef
-    if {[slew_report "repaired"] != 0} {
-      report_check_types -max_slew -violators
-      error "pins over the slew limit after the repair"
+    extract $::env(OBJECTS_DIR)/5_2_eco_check.spef
+    read_extraction $::env(OBJECTS_DIR)/5_2_eco_check.spef
+    lassign [limits_report "repaired"] slew capacitance setup hold
+    if {$slew > 0 || $capacitance > 0} {
+      report_check_types -max_slew -max_capacitance -violators
+      error "pins over the slew or capacitance limit after the repair"
+    }
+    if {$setup < 0 || $hold < 0} {
+      report_checks -path_delay min_max -format full_clock_expanded
+      error "setup or hold missed after the repair"
     }
     exit
   }
@@ -71,11 +83,12 @@ switch $::env(PDU_ECO_STEP) {
 
 # repair
 read_extraction $spef
-if {[slew_report "routed"] == 0} {
-  utl::info FLW 902 "no slew repair needed"
+lassign [limits_report "routed"] slew capacitance setup hold
+if {$slew == 0 && $capacitance == 0 && $setup >= $::env(PDU_ECO_SETUP_MARGIN)} {
+  utl::info FLW 902 "no repair needed"
   exit
 }
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
 
 # pins, masters and places of every signal net, to find the wires that the
 # repair invalidates
@@ -102,7 +115,12 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -slew_margin $::env(PDU_ECO_SLEW_MARGIN) -verbose
+repair_design -slew_margin $::env(PDU_ECO_SLEW_MARGIN) -cap_margin $::env(PDU_ECO_SLEW_MARGIN) -verbose
+# sizing and buffers only: a cloned gate takes area, of which the outline
+# has about 2 um2 left under the layout check's bound
+if {[sta::worst_slack -max] < $::env(PDU_ECO_SETUP_MARGIN)} {
+  repair_timing -setup -setup_margin $::env(PDU_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+}
 
 # only the new and resized cells are placed; every other cell stays where it is
 set locked {}
@@ -166,16 +184,16 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 905 "[llength $kept] unchanged nets with more than $::env(PDU_ECO_KEEP_PINS) pins keep their wires"
-eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_slew_repair.log $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt
+eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_repair.log $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 if {![design_is_routed]} {
-  error "design has unrouted nets after the slew repair"
+  error "design has unrouted nets after the repair"
 }
 # the router leaves its last violations in the report and still returns
-set handle [open $::env(REPORTS_DIR)/5_2_eco_slew_drc.rpt]
+set handle [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
 set drc_count [regexp -all {violation type:} [read $handle]]
 close $handle
 if {$drc_count > 0} {
-  error "$drc_count routing violations after the slew repair"
+  error "$drc_count routing violations after the repair"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -193,7 +193,7 @@ release 1.0's RTL (commit ab5c13b) it took 15.8 minutes.
 |---|---|
 | `make check` | bench, coverage and mutants of both revisions under `signoff` |
 | `make model` | the reference model's self-test, both revisions |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes; `route` ends with the slew repair on the routed wires (`flow/eco_slew.tcl`) |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow, each stage redone when its inputs' content changes; `route` ends with the slew, capacitance and setup repair on the routed wires (`flow/eco_repair.tcl`) |
 | `make signoff` | both revisions: `make signoff-reva`, with revision B's synthesis beside revision A's flow and its ECO beside revision A's sign-off, then `make revb-signoff` |
 | `make release` | `make signoff` under the release bars, then both revisions' views and their standalone timing check, side by side |
 | `make signoff-reva` | every stage to GDS, the whole `signoff run`, then the own checks on the final layout |
