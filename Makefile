@@ -107,13 +107,24 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 
 # the slew, capacitance and setup repair on the routed wires
 # (flow/eco_repair.tcl) runs between detailed routing and fill, and rewrites
-# 5_2_route.odb
+# 5_2_route.odb. its repair step runs again, at most three more times, when
+# its route stops on a pin without access (FLW-0722), with that pin's net
+# routed in whole; each attempt's log is kept
+ECO_REOPENED = $(WORK)/objects/asap7/pdu/base/5_2_eco_reopened.txt
+
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
-	for step in extract repair check; do \
-		$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_$$step PDU_ECO_STEP=$$step \
-			> /dev/null || exit 1; \
+	rm -f $(ECO_REOPENED)
+	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract PDU_ECO_STEP=extract > /dev/null
+	for attempt in 1 2 3 4; do \
+		if $(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair PDU_ECO_STEP=repair \
+				> /dev/null; then \
+			break; \
+		fi; \
+		cp $(LOGS)/5_2_eco_repair.log $(LOGS)/5_2_eco_repair_attempt$$attempt.log; \
+		grep -q 'FLW-0722' $(LOGS)/5_2_eco_repair.log && test $$attempt -lt 4 || exit 1; \
 	done
+	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_check PDU_ECO_STEP=check > /dev/null
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final

@@ -166,7 +166,16 @@ global_route -end_incremental
 # nets could not get past the fixed wires of their neighbours (427 violations
 # after 64 passes), and with their 14,748 neighbours routed as well, 17,333
 # violations stayed after 8 passes.
+# a net on which an earlier run of this step stopped with DRT-1231 is routed
+# in whole (flow/eco_route.tcl)
 source [file dirname [info script]]/eco_route.tcl
+set reopen_file $::env(OBJECTS_DIR)/5_2_eco_reopened.txt
+set reopened {}
+if {[file exists $reopen_file]} {
+  set handle [open $reopen_file]
+  set reopened [split [string trim [read $handle]] \n]
+  close $handle
+}
 set kept {}
 foreach net [$block getNets] {
   if {![routed_net $net]} {
@@ -174,7 +183,7 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {[$net getITermCount] > $::env(PDU_ECO_KEEP_PINS) && [dict exists $pins_before $name]
-      && [dict get $pins_before $name] eq [net_pins $net]} {
+      && [dict get $pins_before $name] eq [net_pins $net] && $name ni $reopened} {
     lappend kept $net
     continue
   }
@@ -183,8 +192,9 @@ foreach net [$block getNets] {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 905 "[llength $kept] unchanged nets with more than $::env(PDU_ECO_KEEP_PINS) pins keep their wires"
-eco_detailed_route $kept $::env(LOG_DIR)/5_2_eco_repair.log $::env(REPORTS_DIR)/5_2_eco_drc.rpt
+utl::info FLW 905 "[llength $kept] unchanged nets with more than $::env(PDU_ECO_KEEP_PINS) pins keep their wires,\
+  [llength $reopened] are routed in whole after a stop on DRT-1231"
+eco_detailed_route_or_reopen $kept $::env(LOG_DIR)/5_2_eco_repair.log $::env(REPORTS_DIR)/5_2_eco_drc.rpt $reopen_file
 if {![design_is_routed]} {
   error "design has unrouted nets after the repair"
 }
