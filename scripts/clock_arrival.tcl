@@ -28,12 +28,14 @@ foreach corner {slow fast} {
 }
 
 # port registers
-# a port register is the flop that an input port reaches, or that drives an
-# output port, through buffers and inverters only. the walk also returns the
-# other cells that it meets, and the tie cells of constant outputs.
+# a port register is the flop that an input port reaches through buffers and
+# inverters only, or that drives an output port through them and at most
+# four other gates (issue_ready is its flop and the core reset through one
+# gate). the walk also returns the other cells that it meets, and the tie
+# cells of constant outputs.
 proc port_registers {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set found {registers {} logic {} ties {}}
+  set found {registers {} logic {} gates {} ties {}}
   set seen {}
   set waiting [list [$bterm getNet]]
   while {[llength $waiting]} {
@@ -58,6 +60,13 @@ proc port_registers {bterm} {
         }
       } elseif {[string match CORE_TIE* [$master getType]]} {
         dict lappend found ties [$inst getName]
+      } elseif {!$input && [llength [dict get $found gates]] < 4} {
+        dict lappend found gates "[$inst getName] ([$master getName])"
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal]} {
+            lappend waiting [$other getNet]
+          }
+        }
       } else {
         dict lappend found logic "[$inst getName] ([$master getName])"
       }
@@ -126,6 +135,9 @@ foreach {interface settings} $interfaces {
     }
     incr ports
     set found [port_registers $bterm]
+    if {[llength [dict get $found gates]]} {
+      puts "$interface: [$bterm getName] reaches its registers through [join [dict get $found gates] {, }]"
+    }
     if {[llength [dict get $found logic]]} {
       lappend logic "[$bterm getName] meets [lindex [dict get $found logic] 0]"
     } elseif {[llength [dict get $found ties]]} {
