@@ -19,7 +19,8 @@ SYNTH_INPUTS = $(RTL_FILES) flow/config.mk flow/pdu_flow.sdc flow/pdu_func.sdc f
 FLOORPLAN_INPUTS = flow/config.mk flow/layout.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layout.mk flow/pins.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_hooks.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_wires.tcl flow/cts_repair.tcl flow/pdu_flow.sdc flow/pdu_func.sdc flow/pdu_crossings.sdc
-ROUTE_INPUTS = flow/route.mk flow/grt_margins.tcl flow/eco_repair.tcl flow/eco_route.tcl
+ROUTE_INPUTS = flow/route.mk flow/grt_margins.tcl
+ECO_INPUTS = flow/eco.mk flow/eco_repair.tcl flow/eco_route.tcl
 FINAL_INPUTS = flow/route.mk flow/final_timing.tcl
 
 .PHONY: congestion-map density-map check model synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early image ci-flow \
@@ -73,6 +74,9 @@ $(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
 $(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS) $(RESULTS)/4_cts.odb)
 
+$(STAMPS)/eco: $(RESULTS)/5_2_detail.odb FORCE
+	$(call stamp,$(ECO_INPUTS) $(RESULTS)/5_2_detail.odb)
+
 $(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$(FINAL_INPUTS) $(RESULTS)/5_route.odb)
 
@@ -105,15 +109,21 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/route
 	$(ORFS) clean_route
 	$(ORFS) do-5_1_grt
 
-# the slew, capacitance and setup repair on the routed wires
-# (flow/eco_repair.tcl) runs between detailed routing and fill, and rewrites
-# 5_2_route.odb. its repair step runs again, at most three more times, when
-# its route stops on a pin without access (FLW-0722), with that pin's net
-# routed in whole; each attempt's log is kept
+# detailed routing's own result is kept as 5_2_detail.odb. the slew,
+# capacitance and setup repair on the routed wires (flow/eco_repair.tcl) reads
+# it and writes 5_2_route.odb, which fill reads, so that a change of the
+# repair redoes neither routing step. its repair step runs again, at most
+# three more times, when its route stops on a pin without access (FLW-0722),
+# with that pin's net routed in whole; each attempt's log is kept
+include flow/eco.mk
 ECO_REOPENED = $(WORK)/objects/asap7/pdu/base/5_2_eco_reopened.txt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_2_detail.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_2_detail.odb $(STAMPS)/eco
+	cp $(RESULTS)/5_2_detail.odb $(RESULTS)/5_2_route.odb
 	rm -f $(ECO_REOPENED)
 	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract PDU_ECO_STEP=extract > /dev/null
 	for attempt in 1 2 3 4; do \

@@ -5,12 +5,12 @@
 # release select saw 0.36 ns at SS (the limit is 0.32), with 111 ps of wire
 # delay. in the layout of the repaired core reset (run r23) no pin was over the
 # slew limit, but two were over the capacitance limit and the divider's
-# remainder update missed setup by 6.5 ps at SS. this stage repairs slew,
-# capacitance and setup on the extracted wires, places only the new and
-# resized cells, routes the design again on its guides but for the nets with
-# many loads that the repair left alone, and fails on any routing violation
+# remainder update missed setup by 6.5 ps at SS. this stage repairs slew and
+# capacitance with buffers and setup with threshold voltage swaps on the
+# extracted wires, places only the new cells, routes the changed nets and the
+# small nets around the new cells again, and fails on any routing violation
 # and unless a new extraction meets the slew, capacitance, setup and hold
-# limits. it runs between detailed routing and fill, and rewrites
+# limits. it reads detailed routing's 5_2_detail.odb and writes
 # 5_2_route.odb.
 # it runs in three sessions (PDU_ECO_STEP): extract, repair, and check with
 # an extraction of the result. in a first version that extracted and repaired
@@ -18,7 +18,8 @@
 # (2.7 million violations in its first pass) and crashed, so the repair reads
 # the extraction from a file.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+# the check reads the repair's result, the other steps detailed routing's
+load_design [expr {$::env(PDU_ECO_STEP) eq "check" ? "5_2_route.odb" : "5_2_detail.odb"}] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 # the repair may use only the cells that the flow's own stages use. in the
 # stage's first whole run (on r20's routed database, runs/r21_release11.rst)
@@ -90,12 +91,19 @@ if {$slew == 0 && $capacitance == 0 && $setup >= $::env(PDU_ECO_SETUP_MARGIN)} {
 }
 report_check_types -max_slew -max_capacitance -violators
 
-# pins, masters and places of every signal net, to find the wires that the
-# repair invalidates
+# a master without its threshold voltage. the kit's voltage variants of a
+# cell have one outline and the same pins, and differ in their implant
+# layers only
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
+}
+
+# pins, footprints and places of every signal net, to find the wires that
+# the repair invalidates
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
+    list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation]
   }]
 }
 
@@ -111,15 +119,13 @@ foreach net [$block getNets] {
 }
 set masters_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [footprint [$inst getMaster]]
 }
 
 global_route -start_incremental
-repair_design -slew_margin $::env(PDU_ECO_SLEW_MARGIN) -cap_margin $::env(PDU_ECO_SLEW_MARGIN) -verbose
-# sizing and buffers only: a cloned gate takes area, of which the outline
-# has about 2 um2 left under the layout check's bound
+repair_design -slew_margin $::env(PDU_ECO_SLEW_MARGIN) -cap_margin $::env(PDU_ECO_CAP_MARGIN) -verbose
 if {[sta::worst_slack -max] < $::env(PDU_ECO_SETUP_MARGIN)} {
-  repair_timing -setup -setup_margin $::env(PDU_ECO_SETUP_MARGIN) -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin $::env(PDU_ECO_SETUP_MARGIN) -sequence vt_swap -verbose
 }
 
 # only the new and resized cells are placed; every other cell stays where it is
@@ -127,7 +133,7 @@ set locked {}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [footprint [$inst getMaster]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -153,21 +159,18 @@ foreach net [$block getNets] {
 utl::info FLW 904 "$rerouted nets are new or have changed pins"
 global_route -end_incremental
 
-# the other nets are then routed again on their guides, as in the flow's
-# detailed route, except the unchanged nets with more than PDU_ECO_KEEP_PINS
-# pins, which keep their wires. a long net with many loads can come out of a
-# new route much slower: with every net routed again (r21's record), a buffer's
-# 101 loads went from 0.27 to 0.33 ns although its length stayed within 1%,
-# since its tree took another shape. with the nets of more than 24 pins kept,
-# the router stopped on DRT-1231 at the scan enable pin of u_div.divisor[62],
-# whose net has 26 pins, and its retry started from the broken first attempt,
-# so the bound is above that net. two narrower versions failed on r19's
-# routed database: with only the changed nets routed again, the new buffers'
-# nets could not get past the fixed wires of their neighbours (427 violations
-# after 64 passes), and with their 14,748 neighbours routed as well, 17,333
-# violations stayed after 8 passes.
-# a net on which an earlier run of this step stopped with DRT-1231 is routed
-# in whole (flow/eco_route.tcl)
+# routing
+# the changed nets are routed again, and with them the nets of at most
+# PDU_ECO_OPEN_PINS pins that reach a cell within PDU_ECO_OPEN_UM of a new
+# cell, which the router may have to move to reach the new pins. every other
+# net keeps its wires. a whole route again of every net but those of more
+# than 32 pins (runs r21 and r23) reached no router violation on r21's
+# layout, but on r23's it stopped on DRT-1231 at a kept scan enable pin, and
+# its second attempt from the stage's input still had 20 violations after 40
+# passes. with every net routed again, a buffer's 101 loads of r21's layout
+# went from 0.27 to 0.33 ns, since its tree took another shape. a net on which
+# an earlier run of this step stopped with DRT-1231 is routed in whole
+# (flow/eco_route.tcl).
 source [file dirname [info script]]/eco_route.tcl
 set reopen_file $::env(OBJECTS_DIR)/5_2_eco_reopened.txt
 set reopened {}
@@ -176,32 +179,65 @@ if {[file exists $reopen_file]} {
   set reopened [split [string trim [read $handle]] \n]
   close $handle
 }
+
+set new_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [footprint [$inst getMaster]]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+set reach [expr {round($::env(PDU_ECO_OPEN_UM) * $::dbu_per_um)}]
+set opened [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach new $new_boxes {
+    if {[$box xMin] <= [$new xMax] + $reach && [$box xMax] >= [$new xMin] - $reach
+        && [$box yMin] <= [$new yMax] + $reach && [$box yMax] >= [$new yMin] - $reach} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getITermCount] <= $::env(PDU_ECO_OPEN_PINS)} {
+          dict set opened [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+
 set kept {}
+set open_count 0
 foreach net [$block getNets] {
   if {![routed_net $net]} {
     continue
   }
   set name [$net getName]
-  if {[$net getITermCount] > $::env(PDU_ECO_KEEP_PINS) && [dict exists $pins_before $name]
-      && [dict get $pins_before $name] eq [net_pins $net] && $name ni $reopened} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]
+      && $name ni $reopened && ![dict exists $opened $name]} {
     lappend kept $net
     continue
   }
+  incr open_count
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-utl::info FLW 905 "[llength $kept] unchanged nets with more than $::env(PDU_ECO_KEEP_PINS) pins keep their wires,\
-  [llength $reopened] are routed in whole after a stop on DRT-1231"
+utl::info FLW 905 "$open_count nets are routed again ([dict size $opened] near new cells,\
+  [llength $reopened] after a stop on DRT-1231), [llength $kept] keep their wires"
 eco_detailed_route_or_reopen $kept $::env(LOG_DIR)/5_2_eco_repair.log $::env(REPORTS_DIR)/5_2_eco_drc.rpt $reopen_file
 if {![design_is_routed]} {
   error "design has unrouted nets after the repair"
 }
-# the router leaves its last violations in the report and still returns
-set handle [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
-set drc_count [regexp -all {violation type:} [read $handle]]
-close $handle
+# the router leaves its last violations in its report and still returns.
+# it counts them itself; the report, where the router wrote one, must agree
+set drc_count [drt::detailed_route_num_drvs]
+if {[file exists $::env(REPORTS_DIR)/5_2_eco_drc.rpt]} {
+  set handle [open $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
+  set drc_count [expr {max($drc_count, [regexp -all {violation type:} [read $handle]])}]
+  close $handle
+}
+utl::info FLW 906 "$drc_count routing violations after the repair's route"
 if {$drc_count > 0} {
   error "$drc_count routing violations after the repair"
 }
