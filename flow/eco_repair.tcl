@@ -7,8 +7,8 @@
 # slew limit, but two were over the capacitance limit and the divider's
 # remainder update missed setup by 6.5 ps at SS. this stage repairs slew and
 # capacitance with buffers and setup with threshold voltage swaps on the
-# extracted wires, places only the new cells, routes the changed nets and the
-# small nets around the new cells again, and fails on any routing violation
+# extracted wires, places only the new cells, routes the changed nets, the
+# nets of the swapped cells and the small nets around the new cells again, and fails on any routing violation
 # and unless a new extraction meets the slew, capacitance, setup and hold
 # limits. it reads detailed routing's 5_2_detail.odb and writes
 # 5_2_route.odb.
@@ -98,12 +98,15 @@ proc footprint {master} {
   regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {}
 }
 
-# pins, footprints and places of every signal net, to find the wires that
-# the repair invalidates
+# pins, masters and places of every signal net, to find the wires that the
+# repair invalidates. a net on a cell whose threshold voltage was swapped is
+# routed again as well: the detailed router takes the wires off such a net
+# and routes it only from guides (in the stage's first run on r26's layout,
+# 21 kept nets of the 5 swapped cells were left without wires)
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {
     set inst [$iterm getInst]
-    list [$inst getName] [[$iterm getMTerm] getName] [footprint [$inst getMaster]] [$inst getLocation]
+    list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]
   }]
 }
 
@@ -156,11 +159,11 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 904 "$rerouted nets are new or have changed pins"
+utl::info FLW 904 "$rerouted nets are new or have changed pins or masters"
 global_route -end_incremental
 
 # routing
-# the changed nets are routed again, and with them the nets of at most
+# the changed nets and the nets of swapped cells are routed again, and with them the nets of at most
 # PDU_ECO_OPEN_PINS pins that reach a cell within PDU_ECO_OPEN_UM of a new
 # cell, which the router may have to move to reach the new pins. every other
 # net keeps its wires. a whole route again of every net but those of more

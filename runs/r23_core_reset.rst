@@ -144,6 +144,26 @@ The respin budget check on r23's revision B
     divide to millicode: 31 spare gates (2 AOI22x1, 5 BUFx2, 9 INVx1, 1 INVx2, 6 NAND2x1, 6 NOR2x1, 2 OAI22x1) and 3 spare flops, at most 30 gates
     FAIL divide to millicode: 31 spare gates, above 30
 
+r25 ran ``make release`` from a clean clone of ed385e6. Its synthesis, placement, clock tree and routes repeated
+r23's exactly (the same router violations after each pass), and it was stopped in the repair stage: on a copy of
+r23's routed database the restart from the stage's input had still left 20 violations after 40 passes of its
+second attempt, so its attempts would not have converged either.
+
+The repair stage narrowed
+-------------------------
+
+Commit 6e26859 keeps detailed routing's own result as ``5_2_detail.odb``, so that a change of the repair stage
+(whose settings are now in ``flow/eco.mk``) redoes neither routing step. The repair now meets the slew and
+capacitance limits without margin, since its extraction is the final one, and repairs setup by threshold voltage
+swaps only, which keep every outline and pin and so every wire. Unchanged nets keep their wires but for those of
+at most 16 pins with a pin within 3 um of a new cell. On a copy of r23's routed database, 8 threads, it made 2
+buffers for the capacitance pins and 5 swaps, reaching +13.7 ps of setup on its estimate; 4 nets were new or had
+changed pins, 691 nets were routed again and 60,544 kept their wires. The router's violations after each pass were
+2,920, 340, 210, 44, 25, 25, 1, 1 and 0, in about 10 minutes. That trial still ended in error after the route,
+while reading its violation report; the stage now takes the router's own count
+(``drt::detailed_route_num_drvs``) and reads the report only where it was written. The trial's check step was not
+run; r26 is the first run of this version.
+
 Not run
 -------
 

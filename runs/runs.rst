@@ -222,6 +222,33 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 28,812 after the first pass, as r21
      - as r21
+   * - r23
+     - ddb0d4e, clean checkout, ``make release``
+     - whole sign-off of both revisions, failed on setup and capacitance
+     - -6.53 (revision B -6.56)
+     - -20.6 over 5 endpoints
+     - +10.0, both revisions
+     - 0
+     - 0 router violations after 9 passes
+     - 58,450 synthesized cells (52,599 logic), 51.74%
+   * - r24
+     - 33b9430, clean checkout, ``make release``
+     - stopped in placement, as its repair stage's retry had stalled in a test on r23's database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - as r23
+   * - r25
+     - ed385e6, clean checkout, ``make release``
+     - stopped in the repair stage after detailed routing, which repeated r23's exactly
+     - not read
+     - not read
+     - not read
+     - 0
+     - as r23
+     - as r23
 
 Records
 -------
@@ -247,3 +274,5 @@ Records
 - ``r21_release11.rst``: a release run of release 1.1 stopped at the slew repair; that stage's first whole run on
   r20's database, which buffered with cells that the flow never uses, and its fixed version on r21's database, where
   a net of 101 loads came out of the new route slower; and r22, stopped for that reason.
+- ``r23_core_reset.rst``: the core reset change and its tests, its layout with setup and capacitance missed after
+  routing, the repair stage widened, the respin budget check, and r24 and r25.
