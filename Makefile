@@ -243,9 +243,21 @@ $(REVB_RESULTS)/1_2_yosys.v: $(STAMPS)/revb_synth
 $(STAMPS)/revb_eco: $(RESULTS)/6_final.odb FORCE
 	$(call stamp,eco/revb.tcl flow/eco_route.tcl $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc)
 
+# the change is made again from revision A's database, at most three more
+# times, when its route stops on a pin without access (FLW-0722), with that
+# pin's net routed in whole; each attempt's log is kept
+REVB_REOPENED = $(WORK)/objects/asap7/pdu/revb/6_0_revb_reopened.txt
+
 $(REVB_RESULTS)/6_final.odb: $(STAMPS)/revb_eco
-	mkdir -p $(WORK)/logs/asap7/pdu/revb $(WORK)/reports/asap7/pdu/revb $(REVB_RESULTS)
-	$(REVB_ORFS) run RUN_SCRIPT=eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb
+	mkdir -p $(WORK)/logs/asap7/pdu/revb $(WORK)/reports/asap7/pdu/revb $(WORK)/objects/asap7/pdu/revb $(REVB_RESULTS)
+	rm -f $(REVB_REOPENED)
+	for attempt in 1 2 3 4; do \
+		if $(REVB_ORFS) run RUN_SCRIPT=eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb; then \
+			break; \
+		fi; \
+		cp $(WORK)/logs/asap7/pdu/revb/6_0_revb.log $(WORK)/logs/asap7/pdu/revb/6_0_revb_attempt$$attempt.log; \
+		grep -q 'FLW-0722' $(WORK)/logs/asap7/pdu/revb/6_0_revb.log && test $$attempt -lt 4 || exit 1; \
+	done
 	$(REVB_ORFS) do-6_report
 
 $(REVB_RESULTS)/6_final.gds: $(REVB_RESULTS)/6_final.odb

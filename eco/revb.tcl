@@ -437,7 +437,16 @@ join_chain $new_port_flop service_clk
 join_chain $new_access_flop service_clk
 utl::info FLW 813 "$gate_count spare gates and three spare flops used"
 
-# wires of nets whose pins changed are routed again
+# wires of nets whose pins changed are routed again, and so is every net on
+# which an earlier run of this script stopped with DRT-1231 (a pin without an
+# access point; flow/eco_route.tcl)
+set reopen_file $::env(OBJECTS_DIR)/6_0_revb_reopened.txt
+set reopened {}
+if {[file exists $reopen_file]} {
+  set handle [open $reopen_file]
+  set reopened [split [string trim [read $handle]] \n]
+  close $handle
+}
 set kept {}
 set rerouted 0
 foreach net [$block getNets] {
@@ -445,7 +454,7 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net] && $name ni $reopened} {
     lappend kept $net
     continue
   }
@@ -455,11 +464,12 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-utl::info FLW 814 "$rerouted nets are new or have changed pins and are routed again"
+utl::info FLW 814 "$rerouted nets are new or have changed pins or stopped an earlier route, and are routed again\
+  ([llength $reopened] of the latter)"
 global_route -end_incremental
 
 source flow/eco_route.tcl
-eco_detailed_route $kept $::env(LOG_DIR)/6_0_revb.log $::env(REPORTS_DIR)/6_0_revb_drc.rpt
+eco_detailed_route_or_reopen $kept $::env(LOG_DIR)/6_0_revb.log $::env(REPORTS_DIR)/6_0_revb_drc.rpt $reopen_file
 if {![design_is_routed]} {
   error "design has unrouted nets after the change"
 }
