@@ -2,10 +2,10 @@ skink-PDU Integration Notes
 ===========================
 
 The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are given
-in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. The figures
-below come from run r09, which r10 repeated exactly, unless another run is named, and are estimates wherever they
-include the register-file macro, which has a typical-only model. Revision B (run r12) has the same outline, pins,
-cells and places, and differs in metal and vias only.
+in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. Each figure
+below names its run: r26 for release 1.1, and r09 to r15 for release 1.0 (where no run is named, r09, which r10
+repeated exactly). Figures that include the register-file macro, which has a typical-only model, are estimates.
+Revision B has the same outline, pins, cells and places as revision A, and differs in metal and vias only.
 
 Views
 -----
@@ -49,7 +49,7 @@ clock arrival to a ``-max`` delay and its early arrival to a ``-min`` delay, so 
 budget plus that arrival, and an output delay as the budget less it. The arrivals differ by corner, so each mode
 has one file for each corner, which holds at that corner only:
 
-.. list-table:: Clock arrival at the reference register, late and early, in ps (run r14)
+.. list-table:: Clock arrival at the reference register, late and early, in ps (release 1.0, run r14; each view's SDC states its own)
    :header-rows: 1
 
    * - Corner
@@ -118,13 +118,18 @@ complete 16 edges apart, so three MULs accepted at 0, 1 and 2 complete at 25, 41
 port timing are unchanged. ``issue_ready`` keeps its rules, so a scheduler that counted release 1.0's spacing from
 the completion link needs no change.
 
+``issue_ready`` is low from the first edge of a core reset, *r* + 2, through *s* + 2, so an operation offered at
+*r* + 2 is not taken and the core offers it again after the reset. Operations accepted up to *r* + 1 complete or
+are dropped (*skink-PDU Interface*, Core reset). The port is driven by its flop through one gate that the reset synchronizer's
+last stage also feeds.
+
 Clocks
 ------
 
-Both clock pins feed the block's own trees. In release 1.1 (run r19, ``make clock-arrival``) the clock of ``clk``
-arrives at the port registers 346 to 388 ps after the pin at SS and 204 to 246 ps at FF, with at most 36.1 ps of
-spread within one interface (``complete_*``). The macros' clock pins arrive 65 to 72 ps ahead of the register mean
-at SS. ``service_clk`` reaches its port registers after about 61 ps at SS. Release 1.0's tree arrived 299 to 326 ps
+Both clock pins feed the block's own trees. In release 1.1 (run r26, ``make clock-arrival``) the clock of ``clk``
+arrives at the port registers 372 to 398 ps after the pin at SS and 222 to 246 ps at FF, with at most 25.5 ps of
+spread within one interface (``complete_*``). The macros' clock pins arrive 57 to 72 ps ahead of the register mean
+at SS. ``service_clk`` reaches its port registers after about 59 ps at SS. Release 1.0's tree arrived 299 to 326 ps
 after the pin at SS, with at most 22.7 ps of spread (run r15). The top must balance its own launching and capturing
 flops against these arrivals, which the timing models contain.
 
@@ -132,8 +137,8 @@ Power
 -----
 
 ``VDD`` and ``VSS`` are 12 horizontal M6 straps each, 0.288 um wide, on a 10.8 um pitch across the full width. The
-top connects them from M7 or above. The block's own static drop is 0.50% (3.5 mV) at 45.3 mW with ideal supplies on
-those straps (release 1.1, run r19; estimate, with 2 mW per macro). Release 1.0 dropped 0.68% (4.7 mV) at
+top connects them from M7 or above. The block's own static drop is 0.50% (3.5 mV) at 45.2 mW with ideal supplies on
+those straps (release 1.1, run r26; estimate, with 2 mW per macro). Release 1.0 dropped 0.68% (4.7 mV) at
 43.0 mW. The specification's 2% per rail is shared between the block and the
 top, since their drops add.
 
@@ -156,8 +161,8 @@ clock and ``scan_enable`` is held high.
 Spare cells
 -----------
 
-38 clusters of spare cells, 3.34% of the cell area in release 1.1 (run r19), cover the block so that every cell
-lies within 27.9 um of one.
+38 clusters of spare cells, 3.36% of the cell area in release 1.1 (run r26), cover the block so that every cell
+lies within 27.2 um of one.
 Each holds sets of a scan flop and eight gates with tied inputs, for metal-only changes. The next revision's two
 changes are planned on them (*skink-PDU Specification*, section Late changes designed in).
 

@@ -249,6 +249,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - as r23
      - as r23
+   * - r26
+     - 6e26859, clean checkout, ``make release``; from the repair stage on 17f5a13, revision B 6511dd1
+     - revision A signed off under the release bars (SIGNOFF PASS)
+     - +10.7
+     - 0
+     - +9.9
+     - 0
+     - 0 router violations after 9 passes, and after 7 passes of the repair stage's route
+     - 58,450 synthesized cells (52,599 logic), 51.74%
 
 Records
 -------
@@ -276,3 +285,5 @@ Records
   a net of 101 loads came out of the new route slower; and r22, stopped for that reason.
 - ``r23_core_reset.rst``: the core reset change and its tests, its layout with setup and capacitance missed after
   routing, the repair stage widened, the respin budget check, and r24 and r25.
+- ``r26_release11.rst``: the release run of release 1.1, the repair stage's route on swapped cells, and revision B's
+  route restarted from its input.
