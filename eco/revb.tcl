@@ -470,7 +470,7 @@ global_route -end_incremental
 
 source flow/eco_route.tcl
 eco_detailed_route_or_reopen $kept $::env(LOG_DIR)/6_0_revb.log $::env(REPORTS_DIR)/6_0_revb_drc.rpt $reopen_file
-if {![design_is_routed]} {
+if {[report_unrouted_nets] || ![design_is_routed]} {
   error "design has unrouted nets after the change"
 }
 check_placement

@@ -229,7 +229,7 @@ foreach net [$block getNets] {
 utl::info FLW 905 "$open_count nets are routed again ([dict size $opened] near new cells,\
   [llength $reopened] after a stop on DRT-1231), [llength $kept] keep their wires"
 eco_detailed_route_or_reopen $kept $::env(LOG_DIR)/5_2_eco_repair.log $::env(REPORTS_DIR)/5_2_eco_drc.rpt $reopen_file
-if {![design_is_routed]} {
+if {[report_unrouted_nets] || ![design_is_routed]} {
   error "design has unrouted nets after the repair"
 }
 # the router leaves its last violations in its report and still returns.
