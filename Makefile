@@ -124,7 +124,7 @@ $(RESULTS)/5_2_detail.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_2_detail.odb $(STAMPS)/eco
 	cp $(RESULTS)/5_2_detail.odb $(RESULTS)/5_2_route.odb
-	rm -f $(ECO_REOPENED)
+	rm -f $(ECO_REOPENED) $(LOGS)/5_2_eco_repair_attempt*.log
 	$(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_extract PDU_ECO_STEP=extract > /dev/null
 	for attempt in 1 2 3 4; do \
 		if $(ORFS) run RUN_SCRIPT=flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_repair PDU_ECO_STEP=repair \
@@ -250,7 +250,7 @@ REVB_REOPENED = $(WORK)/objects/asap7/pdu/revb/6_0_revb_reopened.txt
 
 $(REVB_RESULTS)/6_final.odb: $(STAMPS)/revb_eco
 	mkdir -p $(WORK)/logs/asap7/pdu/revb $(WORK)/reports/asap7/pdu/revb $(WORK)/objects/asap7/pdu/revb $(REVB_RESULTS)
-	rm -f $(REVB_REOPENED)
+	rm -f $(REVB_REOPENED) $(WORK)/logs/asap7/pdu/revb/6_0_revb_attempt*.log
 	for attempt in 1 2 3 4; do \
 		if $(REVB_ORFS) run RUN_SCRIPT=eco/revb.tcl RUN_LOG_NAME_STEM=6_0_revb; then \
 			break; \
