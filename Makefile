@@ -738,16 +738,20 @@ signoff:
 # the release bars compare the figures with runs/signoff.csv and can't write
 # it, so a change that moves them is recorded first by make signoff
 # SIGNOFF_FLAGS=--record
-# the two revisions' views are written and timed side by side, 4 threads each
+# the two revisions' views are written and timed side by side, 4 threads each.
+# each check is a make of its own after its views, because under -j2 nothing
+# else orders the two
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory -j2 release-views-reva release-views-revb
 
 .PHONY: release-views-reva release-views-revb
 release-views-reva:
-	$(MAKE) --no-print-directory views views-check
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views-check
 release-views-revb:
-	$(MAKE) --no-print-directory revb-views revb-views-check
+	$(MAKE) --no-print-directory revb-views
+	$(MAKE) --no-print-directory revb-views-check
 
 signoff-reva: gds
 	@mkdir -p build
