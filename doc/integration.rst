@@ -3,7 +3,7 @@ skink-PDU Integration Notes
 
 The block is delivered as one flat hard macro, ``pdu``, of 194.4 x 129.6 um. Its ports and their behaviour are given
 in *skink-PDU Interface*, and its clocks, budgets, floorplan and resets in *skink-PDU Specification*. Each figure
-below names its run: r26 for release 1.1, and r09 to r15 for release 1.0 (where no run is named, r09, which r10
+below names its run: r27 for release 1.1, and r09 to r15 for release 1.0 (where no run is named, r09, which r10
 repeated exactly). Figures that include the register-file macro, which has a typical-only model, are estimates.
 Revision B has the same outline, pins, cells and places as revision A, and differs in metal and vias only.
 
@@ -49,7 +49,7 @@ clock arrival to a ``-max`` delay and its early arrival to a ``-min`` delay, so 
 budget plus that arrival, and an output delay as the budget less it. The arrivals differ by corner, so each mode
 has one file for each corner, which holds at that corner only:
 
-.. list-table:: Clock arrival at the reference register, late and early, in ps (release 1.0, run r14; each view's SDC states its own)
+.. list-table:: Clock arrival at the reference register, late and early, in ps (release 1.1, run r27; each view's SDC states its own)
    :header-rows: 1
 
    * - Corner
@@ -58,23 +58,23 @@ has one file for each corner, which holds at that corner only:
      - ``service_clk``, revision A
      - ``service_clk``, revision B
    * - SS, max RC
-     - 336.849, 293.514
-     - 336.944, 293.908
-     - 74.563, 64.321
-     - 75.349, 65.027
+     - 409.555, 360.800
+     - 409.669, 360.676
+     - 64.114, 54.894
+     - 64.964, 55.625
    * - TT
-     - 252.767, 221.494
-     - 253.206, 221.460
-     - 53.218, 46.205
-     - 53.738, 46.675
+     - 305.401, 269.000
+     - 305.400, 268.999
+     - 46.573, 40.153
+     - 47.105, 40.611
    * - FF, min RC
-     - 205.947, 180.588
-     - 206.141, 180.757
-     - 41.321, 36.046
-     - 41.761, 36.387
+     - 246.735, 218.165
+     - 246.734, 218.164
+     - 36.676, 31.850
+     - 37.098, 32.175
 
-At SS in the functional mode, for example, the issue inputs carry 816.849 ps (-max) and 293.514 ps (-min), and the
-completion outputs 93.151 ps and -293.514 ps. Each file sets propagated clocks, on-chip variation with the 5%
+At SS in the functional mode, for example, the issue inputs carry 889.555 ps (-max) and 360.8 ps (-min), and the
+completion outputs 20.445 ps and -360.8 ps. Each file sets propagated clocks, on-chip variation with the 5%
 derates and the macro's 10%, the ports' BUFx2 driver and 10 fF load, and the mode's case analysis on
 ``scan_enable``. The crossing exceptions are copied with their reasons, and they find their registers by pattern,
 so they hold for both revisions.
@@ -100,9 +100,10 @@ platform's libraries of one corner and the macro's, the views' netlist, the corn
 else. ``scripts/views_check.py`` runs one session for each mode at SS, TT and FF and compares the worst setup and
 hold slack, and the worst of the register and output endpoints apart, with the figures and slack items of the
 sign-off report (``SIGNOFF_OUT`` names the sign-off folder, ``build/signoff`` by default). A figure more than 1 ps
-off, a report line that cannot be read and a missing file each fail the check. In run r14 every figure of both
-revisions was within 0.04 ps (``runs/r14_views.rst``). ``make views-check-bad`` gives the completion outputs 200 ps
-of output delay in a copy of ``pdu_func_slow.sdc`` and passes only when the check fails on that figure alone.
+off, a report line that cannot be read and a missing file each fail the check. In run r27 every figure was within
+0.033 ps in revision A and 0.023 ps in revision B (``runs/r27_release11.rst``; 0.04 ps in release 1.0, run r14).
+``make views-check-bad`` gives the completion outputs 200 ps of output delay in a copy of ``pdu_func_slow.sdc`` and
+passes only when the check fails on that figure alone.
 
 Long operations
 ---------------
@@ -126,7 +127,7 @@ last stage also feeds.
 Clocks
 ------
 
-Both clock pins feed the block's own trees. In release 1.1 (run r26, ``make clock-arrival``) the clock of ``clk``
+Both clock pins feed the block's own trees. In release 1.1 (run r27, ``make clock-arrival``) the clock of ``clk``
 arrives at the port registers 372 to 398 ps after the pin at SS and 222 to 246 ps at FF, with at most 25.5 ps of
 spread within one interface (``complete_*``). The macros' clock pins arrive 57 to 72 ps ahead of the register mean
 at SS. ``service_clk`` reaches its port registers after about 59 ps at SS. Release 1.0's tree arrived 299 to 326 ps
@@ -138,7 +139,7 @@ Power
 
 ``VDD`` and ``VSS`` are 12 horizontal M6 straps each, 0.288 um wide, on a 10.8 um pitch across the full width. The
 top connects them from M7 or above. The block's own static drop is 0.50% (3.5 mV) at 45.2 mW with ideal supplies on
-those straps (release 1.1, run r26; estimate, with 2 mW per macro). Release 1.0 dropped 0.68% (4.7 mV) at
+those straps (release 1.1, run r27; estimate, with 2 mW per macro). Release 1.0 dropped 0.68% (4.7 mV) at
 43.0 mW. The specification's 2% per rail is shared between the block and the
 top, since their drops add.
 
@@ -161,7 +162,7 @@ clock and ``scan_enable`` is held high.
 Spare cells
 -----------
 
-38 clusters of spare cells, 3.36% of the cell area in release 1.1 (run r26), cover the block so that every cell
+38 clusters of spare cells, 3.36% of the cell area in release 1.1 (run r27), cover the block so that every cell
 lies within 27.2 um of one.
 Each holds sets of a scan flop and eight gates with tied inputs, for metal-only changes. The next revision's two
 changes are planned on them (*skink-PDU Specification*, section Late changes designed in).
@@ -169,9 +170,10 @@ changes are planned on them (*skink-PDU Specification*, section Late changes des
 Revision B
 ----------
 
-Revision B changes no port, budget or supply. In release 1.0 (run r15) its scan chains differ from revision A's:
-chain 1 holds 636 flops with the new CONTROL bit, and chain 7 holds 26 with the two new flops of the register port.
-29 spare gates and 3 spare flops are used, and 3.37% of the cell area stays spare. On release 1.1's layout
-``eco/revb.tcl`` uses 31 spare gates (two more buffers in ``csr_wdata[1]``'s input) and the same 3 flops; revision B
-of release 1.1 has not yet been signed off.
+Revision B changes no port, budget or supply. In release 1.1 (run r27) its scan chains differ from revision A's:
+chain 2 holds 651 flops with the new CONTROL bit and so inverts, and chain 7 holds 26 with the two new flops of the
+register port. 31 spare gates (two of them buffers that delay ``csr_wdata[1]`` for hold) and 3 spare flops are used,
+and 3.32% of the cell area stays spare. Its clock arrivals are revision A's within 0.3 ps, except at the register
+port, whose registers ``service_clk`` reaches after about 60 ps at SS. In release 1.0 (run r15) the CONTROL bit
+joined chain 1, and 29 spare gates and the same 3 flops were used.
 

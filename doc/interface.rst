@@ -981,9 +981,8 @@ reads it, and so does every divide accepted after it.
 
 *Q* and *W* are taken at the clock pins with ideal clocks, as in simulation. In release 1.1's layout the ``clk``
 tree reaches its registers about 0.33 ns later than the ``service_clk`` tree at SS (385.2 ps, the mean over the
-``clk`` registers, against 59.4 ps at the register port's registers, run r26, ``make clock-arrival``; *skink-PDU
-Integration Notes*, Clocks), so a ``clk``
-edge up to 0.35 ns before *Q* + 1 can also act as *W*. A core must therefore not rely on the outcome of a divide that
+``clk`` registers, against 60.2 ps at the register port's registers of revision B, run r27, ``make clock-arrival``;
+*skink-PDU Integration Notes*, Clocks), so a ``clk`` edge up to 0.35 ns before *Q* + 1 can also act as *W*. A core must therefore not rely on the outcome of a divide that
 starts within 0.35 ns before or one ``clk`` cycle after *Q* + 1. In release 1.0's layout the lag was about 0.25 ns
 and the window began 0.3 ns before *Q* + 1 (run r15).
 

@@ -104,4 +104,10 @@ check and the bound assertions.
 Revision B
 ----------
 
-Revision B of release 1.1 was being made on this layout when this record was written.
+Revision B's change on this layout did not finish. The first try, with the route retried in the same session,
+stopped on DRT-1231 at ``spare_15_0_flop/SI``, stalled at 26 violations and left nets without wires. With commit
+6511dd1, which makes the change again from revision A's database after such a stop, the first attempt stopped on
+FLW-0722 with the tie net ``spare_15_0_low`` reopened, and the run ended during the second attempt, whose result was
+not read. r27 repeated both attempts on the same layout and found why the second could not succeed: the repair
+stage had cleared the guides of every net it kept, so revision A's final database held guides on 712 nets only,
+and the router had nothing to route the reopened net or the changed clock leaf from (``r27_release11.rst``).

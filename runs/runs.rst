@@ -258,6 +258,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - 0 router violations after 9 passes, and after 7 passes of the repair stage's route
      - 58,450 synthesized cells (52,599 logic), 51.74%
+   * - r27
+     - a7a8b64, clean checkout, ``make release``; from the repair stage on 3db8519, views 4386ff4
+     - both revisions signed off under the release bars (SIGNOFF PASS), views timed within 0.033 ps
+     - +10.7 (revision B +10.8)
+     - 0
+     - +9.9, both revisions
+     - 0
+     - as r26; revision B's route 0 after 4 passes
+     - 58,450 synthesized cells (52,599 logic), 51.74%
 
 Records
 -------
@@ -287,3 +296,5 @@ Records
   routing, the repair stage widened, the respin budget check, and r24 and r25.
 - ``r26_release11.rst``: the release run of release 1.1, the repair stage's route on swapped cells, and revision B's
   route restarted from its input.
+- ``r27_release11.rst``: the release run of release 1.1 on a new machine, the guides that the repair stage dropped,
+  and both revisions signed off with their views.

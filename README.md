@@ -8,7 +8,7 @@ live in 16 two-port 128 x 64 macros. A register port on an asynchronous 200 MHz 
 and status registers. Revision B, a metal-only respin of at most 30 gates per change, gives a zero sum the plus sign
 and adds a CONTROL bit that sends divides to millicode.
 
-![Final layout of release 1.1, revision A (run r26): macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
+![Final layout of release 1.1, revision A (run r26, whose layout r27 repeated): macros in the north and south rows, the keep-out in red](doc/pdu_layout.png)
 
 Release 1.0 is commit 7e3066b. Only the branch main is kept with the repository, so no tag marks it; `git tag -a
 v1.0 7e3066b` makes one in a clone. Its release run, r15 (`runs/r15_release.rst`), ran `make release` from a clean
@@ -20,16 +20,17 @@ multiplier for 19 edges per multiply.
 Release 1.1 holds it for 16, as the requirements give at `MUL_DIGITS` = 2, and takes `issue_ready` low at the first
 edge of a core reset, so that no operation is accepted while the logic behind the issue link is in reset
 (`tb/pdu_core_reset_tb.sv`). The RTL freeze was lifted for those two changes alone, and the outline, macros, pins,
-power grid and clock structure are release 1.0's. Run r26 (`runs/r26_release11.rst`) built release 1.1 to GDS from a
-clean checkout with an empty `build/` and signed off revision A under the release bars: **SIGNOFF PASS pdu**, with
-every own check passing on its final layout. Revision B of release 1.1 has not yet been signed off, and its views
-and revision A's are not yet written, so release 1.1 is not yet declared.
+power grid and clock structure are release 1.0's. Release 1.1 is commit 3db8519. Its release run, r27
+(`runs/r27_release11.rst`), ran `make release` from a clean checkout with an empty `build/`: it built revision A to
+GDS, made revision B on that layout, and signed off both under the release bars with **SIGNOFF PASS** for each, with
+every own check passing on both final layouts. The views of both revisions were written and timed after commit
+4386ff4, which changes only the order of the release target's last two steps.
 
-| Target | Specification | Release 1.1, revision A (r26) | Release 1.1, revision B (r26) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
+| Target | Specification | Release 1.1, revision A (r27) | Release 1.1, revision B (r27) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
 |---|---|---|---|---|---|---|
-| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +10.7 ps; TT +286, FF +365 ps | not yet signed off | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
-| Hold at FF | 8 ps uncertainty | +9.9 ps (functional and shift) | not yet signed off | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
-| Slew and capacitance | the library's 0.32 ns and 23.04 fF | 0.305 ns and 17.5 fF worst at SS | not yet signed off | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
+| Core clock | 937.5 MHz (1.0667 ns) at SS, 0.63 V, 100 C, 5% OCV, 32 ps uncertainty | +10.7 ps; TT +286, FF +365 ps | +10.8 ps; TT +286, FF +365 ps | +22.0 ps; TT +304, FF +366 ps | +21.8 ps; TT +304, FF +366 ps | `signoff` slack |
+| Hold at FF | 8 ps uncertainty | +9.9 ps (functional and shift) | +9.9 ps (functional and shift) | +9.7 ps (functional and shift) | +8.5 ps (functional and shift), at the new `csr_wdata[1]` register | `signoff` slack |
+| Slew and capacitance | the library's 0.32 ns and 23.04 fF | 0.305 ns and 17.5 fF worst at SS | 0.305 ns and 17.5 fF worst at SS | 0.293 ns worst at SS | 0.293 ns worst at SS | `signoff` electrical |
 | Add latency | 7 cycles | 7 | 7 | 7 | 7 | bench, `test=workload` |
 | Single-cycle issue rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 | 1,000 | bench, `test=workload` |
 | Multiply spacing | 16 cycles at `MUL_DIGITS` = 2 (the locked limits allow 16) | 16 | 16 | 19, not met | 19, not met | bench, `test=workload` |
@@ -37,17 +38,17 @@ and revision A's are not yet written, so release 1.1 is not yet declared.
 | Size | planned at about 48,000 cells, ceiling 96,000 | 52,599 logic cells, 9.6% over the plan (58,450 synthesized cells with buffers, ties and macros) | the same cells; spares as below | 52,209 logic cells, 9% over the plan (57,996 synthesized cells) | the same cells; 29 spare gates and 3 spare flops connected | `signoff` size, `make unit-cells` |
 | Outline | 3:2 at 51% utilization | 194.4 x 129.6 um, 51.74% of the core less the keep-out | unchanged | 194.4 x 129.6 um, 51.25% | unchanged | `make check-layout` |
 | Die area | at most 25,200 um<sup>2</sup>, fixed at RTL freeze | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | 25,194.2 um<sup>2</sup> | `signoff` goals |
-| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | not yet signed off | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
-| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in the sampled windows | not yet signed off | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | the same | `signoff` routing, drc |
-| SLVT share | at most 35% of cells | 15.1% | not yet signed off | 14.1% | 14.1% | `make check-layout` |
-| Static IR drop | within 2% per rail | 0.50% (3.5 mV) at 45.2 mW, estimate | not yet signed off | 0.68% (4.7 mV) at 43.0 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
-| Spare cells | 2% of cell area, every cell within 30 um | 3.36% in 38 clusters, farthest cell 27.2 um | not yet signed off | 3.41% in 38 clusters, farthest cell 27.4 um | 3.37%, with 29 gates and 3 flops used | `make check-layout` |
-| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 56.6 to 71.7 ps ahead | not yet signed off | 40.3 to 61.9 ps ahead | 40.4 to 62.0 ps ahead | `make clock-arrival` |
-| Port register skew | at most 40 ps per interface at SS | 0.8 to 25.5 ps | not yet signed off | 1.4 to 22.7 ps | 2.0 to 22.7 ps | `make clock-arrival` |
-| Metal-only respin | the two GDS differ only in metal and via layers; at most 30 gates per change | | not yet signed off | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `make respin-budget`, `signoff` frozen |
+| Keep-out | 15 x 15 um at 40% / 55%, no cells, no M1 to M4 | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | no cell and no M1 to M4 shape | `make check-layout` |
+| Routing layers | M1 to M7 | M2 to M7, no router violation, no judged DRC marker in the sampled windows | the same | M2 to M7, no router violation, no judged DRC marker in 52 sampled windows | the same | `signoff` routing, drc |
+| SLVT share | at most 35% of cells | 15.1% | 15.1% | 14.1% | 14.1% | `make check-layout` |
+| Static IR drop | within 2% per rail | 0.50% (3.5 mV) at 45.2 mW, estimate | 0.50% (3.5 mV) at 45.2 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | 0.68% (4.7 mV) at 43.0 mW, estimate | `signoff` ir |
+| Spare cells | 2% of cell area, every cell within 30 um | 3.36% in 38 clusters, farthest cell 27.2 um | 3.32%, with 31 gates and 3 flops used | 3.41% in 38 clusters, farthest cell 27.4 um | 3.37%, with 29 gates and 3 flops used | `make check-layout` |
+| Macro clock lead | 25 to 75 ps ahead of the registers at SS | 56.6 to 71.7 ps ahead | 56.6 to 71.4 ps ahead | 40.3 to 61.9 ps ahead | 40.4 to 62.0 ps ahead | `make clock-arrival` |
+| Port register skew | at most 40 ps per interface at SS | 0.8 to 25.5 ps | 2.2 to 25.5 ps | 1.4 to 22.7 ps | 2.0 to 22.7 ps | `make clock-arrival` |
+| Metal-only respin | the two GDS differ only in metal and via layers; at most 30 gates per change | | no difference below M1 in 18 base layers and 152,984 placements; 2 and 29 gates | | no difference below M1 in 18 base layers and 151,540 placements | `make compare-gds`, `make respin-budget`, `signoff` frozen |
 | Coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | 100% and 100% | `make check`, `signoff` coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% and 90% (draw 1) | 96.7% and 90% (draw 1) | 96.7% and 95% (draw 1) | 96.7% and 95% (draw 1) | `signoff` mutants |
-| Hand-off views | timed alone as signed off | not yet written | not yet signed off | worst setup and hold equal to 0.001 ps in both modes at SS, TT and FF | the same, within 0.04 ps | `make views-check` |
+| Hand-off views | timed alone as signed off | worst setup and hold, and the 36 figures of both modes at SS, TT and FF, within 0.033 ps | the same, within 0.023 ps | worst setup and hold equal to 0.001 ps in both modes at SS, TT and FF | the same, within 0.04 ps | `make views-check` |
 
 Every timing and power figure that includes a macro rests on its typical-only model (derated 10%) and is an
 estimate.
@@ -100,8 +101,8 @@ Revision B also passes the frozen check against revision A. The project's own ch
 utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
 four-state simulation, and for revision B the GDS comparison with revision A.
 
-In release 1.1 (run r26) revision A passes the whole `signoff run` under the release bars, with the checks listed above, and every own
-check on its final layout. Revision B has not yet been signed off on that layout. `signoff/pending` is empty, because a release run allows no open item and a
+In release 1.1 (run r27) both revisions pass the whole `signoff run` under the release bars, with the checks listed
+above, and every own check on their final layouts. `signoff/pending` is empty, because a release run allows no open item and a
 row under which nothing fails must be removed (`signoff help`).
 
 The hand-off views of both revisions (GDS, LEF, netlist, and for SS, TT and FF the SPEF, a Liberty model and a
@@ -109,23 +110,21 @@ standalone SDC of each mode) were timed alone in a bare `sta` session against th
 (`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
-- Revision B of release 1.1 is made on r26's layout by commit 6511dd1, whose change is made again from revision A's
-  database when its route stops on a pin without an access point.
-- `make release` did not run end to end at one commit: r26's stages through revision A's sign-off ran at 17f5a13
-  (the stages before the repair stage from 6e26859, whose inputs to them are the same), and revision B's change,
-  its sign-off and the views at 6511dd1, which changes only revision B's script and make rule (`runs/r26_release11.rst`).
-- `runs/signoff.csv` holds r19's figures; r26's record check passed within its 2% against them, and they were not
+- `make release` did not run end to end at one commit. r27's stages before the repair stage ran at a7a8b64, whose
+  inputs to them are those of 3db8519; the repair stage, revision A's GDS and both sign-offs at 3db8519; and the
+  views after 4386ff4, whose change puts each views check after its views (`runs/r27_release11.rst`).
+- Revision B's change stops at its first attempt on this layout (DRT-1231 on `spare_15_0_flop/SI`) and is made
+  again from revision A's database with that pin's net routed in whole, which passes at the second attempt.
+- `runs/signoff.csv` holds r19's figures; r27's record checks passed within their 2% against them, and they were not
   renewed with `--record`.
-- The repair stage on the routed database was shaped on r23's and r26's layouts, which are one layout up to detailed
+- The repair stage on the routed database was shaped on r23's layout, which r26 and r27 repeated up to detailed
   routing. It has met every limit on that layout alone; on another layout it may stop, and it then fails.
-- `flow/eco_route.tcl` still holds the retry in the same session (`eco_detailed_route`), which nothing calls since
-  revision B's change stops and runs again instead.
 - CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
   longest step, still runs about 2 minutes slower beside CI's other steps than without them (above). On a clean
   clone of 17f5a13, at a lower priority beside r26's repair stage and sign-off, it passed in 22.2 minutes (1,332 s).
-- Release 1.1 keeps release 1.0's outline at 51.74% of the core less the keep-out (r26), against the layout check's
+- Release 1.1 keeps release 1.0's outline at 51.74% of the core less the keep-out (r27), against the layout check's
   upper bound of 52%, so about 60 um<sup>2</sup> of cells separate it from that bound.
-- The design is 9.6% over its planned size: 52,599 logic cells at `MUL_DIGITS` = 2 against about 48,000 (r26). The
+- The design is 9.6% over its planned size: 52,599 logic cells at `MUL_DIGITS` = 2 against about 48,000 (r27). The
   divider and the multiplier account for the excess (`doc/plan.rst`, Size at RTL freeze and Size of release 1.1).
   The sign-off limits' 96,000 cells are a ceiling at twice the planned size, not the plan.
 - At `MUL_DIGITS` = 1, which the requirements accept, the locked bench fails every run that issues a multiply on its
@@ -133,17 +132,17 @@ Open:
   the bench expects completion 25 edges after acceptance, and one digit a cycle takes 40.
 - The sign-off limits give no output budget for `issue_ready` and no budget for the scan ports in either mode or for
   any port in shift mode. `signoff/pdu_common.toml` adds those as the specification gives them, for both revisions.
-- Mutants (release 1.1, r19 and r26): survivor 16 of the first draw and 103 and 105 of the control draw are equivalent by
-  analysis (their proofs time out). 16 changes a digit choice that the final correction undoes. 103 holds
+- Mutants (release 1.1, r19, r26 and r27): survivor 16 of the first draw and 103 and 105 of the control draw are
+  equivalent by analysis (their proofs time out). 16 changes a digit choice that the final correction undoes. 103 holds
   `u_div.finish_phase` at 1, which matters only for a start in a write-back slot, which the sequencer never plans
   (release 1.0's 102). 105 inverts the encoding of `u_mul.high`, a register without reset that the final add's copy
   reads only after the load one edge after a start has written it. In revision B the same three survive, numbered 16,
-  102 and 104 there (`make check` on f387d24). Release 1.0's survivors were 16 and 102 of the first draw and 90
+  102 and 104 there (r27). Release 1.0's survivors were 16 and 102 of the first draw and 90
   of the second.
 - A comment in `rtl/pdu_csr.sv` says that the flop for bit 1 is kept in this revision. Synthesis keeps it, but the
   layout does not (above). The RTL is frozen, so the comment stays, and revision B's patch removes it.
 - The CONTROL bit 1 rule is stated with ideal clocks. In release 1.1's layout the `clk` tree arrives about 0.33 ns
-  after the `service_clk` tree at SS (r26; 0.25 ns in release 1.0), so a core must not rely on the outcome of a divide
+  after the `service_clk` tree at SS (r27; 0.25 ns in release 1.0), so a core must not rely on the outcome of a divide
   that starts within 0.35 ns before or one `clk` cycle after *Q* + 1 (`doc/interface.rst`).
 - Revision B's bench cannot tell the built bit from one that acts one `clk` edge later, because the rule's window
   allows either outcome at *W*. A bit delayed by two edges fails the `millicode` run.
