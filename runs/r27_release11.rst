@@ -131,6 +131,15 @@ arrivals that the views' SDC files resolve are in *skink-PDU Integration Notes*,
 Both Liberty models hold a setup arc for every input that reaches a register (203 in revision A, 204 in revision B),
 a hold arc for all of those but the two reset ports, and a clock-to-output arc for each of the 294 outputs.
 
+Record
+------
+
+After the views, ``signoff run signoff/pdu.toml --record`` and ``signoff run signoff/pdu_revb.toml --record`` (6
+threads each, in the same clone) wrote r27's figures to ``runs/signoff.csv`` in place of r19's: **SIGNOFF PASS pdu:
+28 passed** and **SIGNOFF PASS pdu-revb: 29 passed**, with the record not applicable. Setup slack moves from 9.32 to
+10.69 ps, hold from 0.44 to 9.87 ps, synthesized cells from 58,934 to 58,450 and wire length from 548,716 to
+543,109 um in revision A.
+
 Not checked
 -----------
 

@@ -115,8 +115,9 @@ Open:
   views after 4386ff4, whose change puts each views check after its views (`runs/r27_release11.rst`).
 - Revision B's change stops at its first attempt on this layout (DRT-1231 on `spare_15_0_flop/SI`) and is made
   again from revision A's database with that pin's net routed in whole, which passes at the second attempt.
-- `runs/signoff.csv` holds r19's figures; r27's record checks passed within their 2% against them, and they were not
-  renewed with `--record`.
+- `runs/signoff.csv` holds r27's figures, written after the release run by `signoff run --record` on r27's final
+  layouts of both revisions (commit 4386ff4's clone). The release run's record checks had compared against r19's figures
+  and passed within their 2%.
 - The repair stage on the routed database was shaped on r23's layout, which r26 and r27 repeated up to detailed
   routing. It has met every limit on that layout alone; on another layout it may stop, and it then fails.
 - CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
