@@ -41,7 +41,8 @@ and 0.
 The views of both revisions were not written in that run. Under the ``-j2`` of ``make release`` each revision's
 views check started beside its views, failed on the missing ``pdu.v`` and stopped the views from being written.
 Commit 4386ff4 runs each check after its views, and ``make -j2 release-views-reva release-views-revb`` then wrote and
-timed them in the same clone (below).
+timed them in the same clone (below). r28 then ran ``make release`` at 4386ff4 from an empty ``build/`` end to end
+and repeated every figure of this run (``r28_release11.rst``).
 
 Sign-off
 --------

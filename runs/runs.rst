@@ -267,6 +267,15 @@ macro has a typical view only, so every path through it is an estimate as well.
      - 0
      - as r26; revision B's route 0 after 4 passes
      - 58,450 synthesized cells (52,599 logic), 51.74%
+   * - r28
+     - 4386ff4, clean checkout, ``make release``
+     - release 1.1: both revisions signed off under the release bars, views timed, all at one commit
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - as r27
+     - as r27
 
 Records
 -------
@@ -298,3 +307,4 @@ Records
   route restarted from its input.
 - ``r27_release11.rst``: the release run of release 1.1 on a new machine, the guides that the repair stage dropped,
   and both revisions signed off with their views.
+- ``r28_release11.rst``: the release run of release 1.1 at one commit, which repeated r27.

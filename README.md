@@ -20,11 +20,11 @@ multiplier for 19 edges per multiply.
 Release 1.1 holds it for 16, as the requirements give at `MUL_DIGITS` = 2, and takes `issue_ready` low at the first
 edge of a core reset, so that no operation is accepted while the logic behind the issue link is in reset
 (`tb/pdu_core_reset_tb.sv`). The RTL freeze was lifted for those two changes alone, and the outline, macros, pins,
-power grid and clock structure are release 1.0's. Release 1.1 is commit 3db8519. Its release run, r27
-(`runs/r27_release11.rst`), ran `make release` from a clean checkout with an empty `build/`: it built revision A to
-GDS, made revision B on that layout, and signed off both under the release bars with **SIGNOFF PASS** for each, with
-every own check passing on both final layouts. The views of both revisions were written and timed after commit
-4386ff4, which changes only the order of the release target's last two steps.
+power grid and clock structure are release 1.0's. Release 1.1 is commit 4386ff4. Its release run, r28
+(`runs/r28_release11.rst`), ran `make release` at that commit from a clean checkout with an empty `build/`: it
+built revision A to GDS, made revision B on that layout, signed off both under the release bars with **SIGNOFF
+PASS** for each, ran every own check on both final layouts, and wrote and timed the views of both revisions. Its
+figures are those of r27 (`runs/r27_release11.rst`), which the table cites. `git tag -a v1.1 4386ff4` marks it in a clone.
 
 | Target | Specification | Release 1.1, revision A (r27) | Release 1.1, revision B (r27) | Release 1.0, revision A (r15) | Release 1.0, revision B (r15) | Source |
 |---|---|---|---|---|---|---|
@@ -101,7 +101,7 @@ Revision B also passes the frozen check against revision A. The project's own ch
 utilization, keep-out, SLVT share, spares, clock arrival, the scan shift simulation of every chain and the
 four-state simulation, and for revision B the GDS comparison with revision A.
 
-In release 1.1 (run r27) both revisions pass the whole `signoff run` under the release bars, with the checks listed
+In release 1.1 (runs r27 and r28) both revisions pass the whole `signoff run` under the release bars, with the checks listed
 above, and every own check on their final layouts. `signoff/pending` is empty, because a release run allows no open item and a
 row under which nothing fails must be removed (`signoff help`).
 
@@ -110,14 +110,11 @@ standalone SDC of each mode) were timed alone in a bare `sta` session against th
 (`make views-check`, `make revb-views-check`). `doc/integration.rst` lists every file.
 
 Open:
-- `make release` did not run end to end at one commit. r27's stages before the repair stage ran at a7a8b64, whose
-  inputs to them are those of 3db8519; the repair stage, revision A's GDS and both sign-offs at 3db8519; and the
-  views after 4386ff4, whose change puts each views check after its views (`runs/r27_release11.rst`).
 - Revision B's change stops at its first attempt on this layout (DRT-1231 on `spare_15_0_flop/SI`) and is made
   again from revision A's database with that pin's net routed in whole, which passes at the second attempt.
 - `runs/signoff.csv` holds r27's figures, written after the release run by `signoff run --record` on r27's final
-  layouts of both revisions (commit 4386ff4's clone). The release run's record checks had compared against r19's figures
-  and passed within their 2%.
+  layouts of both revisions. The record checks of r27 and r28 had compared with r19's figures and passed within
+  their 2%.
 - The repair stage on the routed database was shaped on r23's layout, which r26 and r27 repeated up to detailed
   routing. It has met every limit on that layout alone; on another layout it may stop, and it then fails.
 - CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
