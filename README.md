@@ -117,9 +117,9 @@ Open:
   their 2%.
 - The repair stage on the routed database was shaped on r23's layout, which r26 and r27 repeated up to detailed
   routing. It has met every limit on that layout alone; on another layout it may stop, and it then fails.
-- CI takes 20.8 minutes alone on release 1.1's RTL, over its 20-minute aim: the flow through placement, the
-  longest step, still runs about 2 minutes slower beside CI's other steps than without them (above). On a clean
-  clone of 17f5a13, at a lower priority beside r26's repair stage and sign-off, it passed in 22.2 minutes (1,332 s).
+- CI's time depends on the machine. On the machine of r27 and r28 a clean clone of commit 21b7f8b passed its 15
+  steps in 9.2 minutes (550 s) with nothing else running. On the earlier machine it took 20.8 minutes alone on
+  release 1.1's RTL (commit c285699), over its 20-minute aim, and 22.2 minutes beside r26 (commit 17f5a13).
 - Release 1.1 keeps release 1.0's outline at 51.74% of the core less the keep-out (r27), against the layout check's
   upper bound of 52%, so about 60 um<sup>2</sup> of cells separate it from that bound.
 - The design is 9.6% over its planned size: 52,599 logic cells at `MUL_DIGITS` = 2 against about 48,000 (r27). The
@@ -175,6 +175,8 @@ revision B's vectors, and the bad cases of the bench's checks of overlapping mul
 installs Iverilog, Verilator, KLayout, Python 3, make and patch from Debian's packages when one is missing. CI's
 flow skips the flow's timing reports after the floorplan and placement steps, which only write report files: every
 database from the floorplan on keeps the checksum of a full run's. The steps beside the flow run at a lower priority. On a clean clone of
+commit 21b7f8b, with nothing else running, CI passed its 15 steps in 9.2 minutes (550 s) on the machine of runs r27
+and r28. On the earlier machine, on a clean clone of
 commit c285699, with nothing else running, CI passed its 15 steps in 20.8 minutes (1,250 s), of which the flow
 through placement took 18.9 (1,134 s) and synthesis 5.2. Before that priority (commit 2d07b85) it took 22.4 minutes
 (1,343 s), with 20.3 for the flow. Beside a release run's placement, without CI's other steps, the same flow took
